@@ -593,7 +593,9 @@ cross. The macros' M4 supply pins are reached from the M5 straps over them.
 M8 runs parallel to M6, so it is reached from M5 by a via stack of one cut
 column (V5 to V7) at every crossing of M5 and M8, and M8 and M9 are joined
 where they cross. The cut pitches are 0.078 um on V6 and 0.114 um on V8, as
-the DRC deck requires.
+the DRC deck requires. A stack has four cut rows at most, since one over the
+full 1.6 um of an M8 strap gives an M6 pad taller than the deck's 640 nm
+(M6.W.2).
 
 The M7 pads of the stacks are one track wide (0.032 um). A VDD and VSS strap
 pair is 0.192 um from centre to centre, which is one reservation period, and
@@ -696,7 +698,9 @@ parasitics, and the macro views are typical only, so they are estimates.
 
 Timing is constrained in two modes, by the files in constraints/. The flow
 itself times ``scan_en`` as a port, so that shift paths get hold repair and
-the enable net gets its buffer tree.
+the enable net gets its buffer tree. From the clock tree on, the flow gives
+paths from ``scan_en`` ten cycles for setup, since it changes only with the
+100 MHz shift clock, and keeps their hold check at the same edge.
 
 =======  ==========  =============  ==============================================
 mode     period      ``scan_en``    port budgets outside the block
