@@ -51,10 +51,50 @@ puts [format "eco: routed database, worst setup %.1f ps, worst hold %.1f ps" \
     [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 
 # ----------------------------------------------------------------------------
+# Flavour swaps
+# ----------------------------------------------------------------------------
+
+# A hold miss is first taken up without new metal. Each data cell of the path
+# takes the slowest flavour of the same footprint (RVT), whose layout differs
+# only in its implant, so the routing stays as it is. A swap that costs setup
+# below zero is taken back.
+proc slower {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} { return "" }
+    set slow ${base}_ASAP7_75t_R
+    return [expr {[[ord::get_db] findMaster $slow] eq "NULL" ? "" : $slow}]
+}
+
+set swapped {}
+if {$hold_before < 0} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [lrange [get_property $path points] 0 end-1] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst eq ""} continue
+            set name [get_full_name $inst]
+            set master [get_property [get_lib_cells -of_objects $inst] name]
+            if {$name in $swapped || [regexp {^(SDF|DFF|ICG)} $master]} continue
+            set slow [slower $master]
+            if {$slow eq ""} continue
+            replace_cell $inst $slow
+            if {[sta::worst_slack_cmd max] < 0} {
+                replace_cell $inst $master
+            } else {
+                lappend swapped $name
+            }
+        }
+    }
+    set hold_before [sta::worst_slack_cmd min]
+}
+puts [format "eco: %d cells swapped to RVT (%s), worst hold now %.1f ps" [llength $swapped] \
+    [join $swapped {, }] [expr {$hold_before * 1e12}]]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only a database with violations is touched. Cells that stay as they are are
+# What swaps leave is repaired with buffers. Cells that stay as they are are
 # locked through legalization, so that only new and resized cells move, and
 # every net whose pins changed or moved is routed again.
 set changed_nets {}
@@ -110,9 +150,26 @@ if {$setup_before < 0 || $hold_before < 0} {
     global_connect
     check_placement -verbose
 } else {
-    puts "eco: no violation, the routed database is kept as it is"
+    puts "eco: no violation left, so no buffer is added and no net is routed again"
 }
 check_supplies
+
+# ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+
+# OpenRCX names an internal node of a net that carries a bus port's name as
+# PORT[N]:K, which the SPEF reader takes for a pin and drops (STA-1652), so the
+# coupling of those nets is lost. Each such output net is renamed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+    if {[string first "\[" [$net getName]] < 0} continue
+    $net rename [string map {\[ _ \] ""} [$net getName]]_port
+    incr renamed
+}
+puts "eco: $renamed output port nets renamed"
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -135,6 +192,8 @@ write_verilog -remove_cells $physical $report_dir/$design.v
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/$design.spef
+read_spef $report_dir/$design.spef
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/setup_end.txt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout capacitance slew} > $report_dir/setup_paths.txt
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/hold_end.txt

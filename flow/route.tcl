@@ -107,6 +107,7 @@ puts "route: $markers DRC markers after detailed route"
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/$design.spef
+read_spef $report_dir/$design.spef
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/setup_end.txt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout capacitance slew} > $report_dir/setup_paths.txt
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/hold_end.txt

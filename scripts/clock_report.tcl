@@ -60,7 +60,10 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
+    set spef $::env(REPORT_DIR)/clock_${mode}_$corner.spef
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

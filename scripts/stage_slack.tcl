@@ -37,7 +37,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set ::clock_tree_built 1
 read_constraints constraints/prase_ltm_func.sdc
+# Extracted parasitics reach the timer only through a SPEF
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(REPORT_FILE)].spef
+write_spef $spef
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Stages
