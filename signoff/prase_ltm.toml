@@ -45,6 +45,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
 
+# Output codes
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[1]"]
+reason = "the output stream carries only pixels, whose TUSER codes are 00 and 01 (interface section 1), so bit 1 is held at 0"
+
 # Supply feeds, one at the middle of each M9 strap, which is a supply pin of
 # the block and meets the SoC's grid there
 [power]
