@@ -37,8 +37,10 @@ styles = {
     "M9": (0x7040a0, 0x7040a0, 9),
 }
 
-# A routed DEF is drawn with its signal layers too (-rd routed=1)
+# A routed DEF is drawn with its signal layers in place of the cell outlines,
+# which fill covers everywhere (-rd routed=1)
 if globals().get("routed") == "1":
+    del styles["OUTLINE"]
     for name, colour in (("M2", 0x9fc5e8), ("M3", 0xb6d7a8), ("M4", 0xf9cb9c),
                          ("M5", 0xd5a6bd), ("M6", 0xffe599), ("M7", 0x76a5af)):
         styles[name] = (colour, colour, 0)
@@ -64,5 +66,9 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(png, 1600, 1280)
+# A routed picture is kept smaller, since its wires make the PNG large
+if globals().get("routed") == "1":
+    view.save_image(png, 1200, 960)
+else:
+    view.save_image(png, 1600, 1280)
 print("image: wrote", png)

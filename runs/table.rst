@@ -16,4 +16,5 @@ place_trial                placement       +24.3    0       -7.1     0         n
 place_frozen               placement       +100.6   0       n/a      n/a       n/a    4,490.1 um2     90f27fc
 cts_tree                   clock tree      +69.5    0       -5.0     n/a       n/a    4,943.3 um2     after 33c0e8c
 route                      detailed route  +50.7    0       +10.0    0         0      n/a             90f27fc
+route (second run)         detailed route  +51.7    0       +10.0    0         0      4,953.0 um2     89844e7
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========
