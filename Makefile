@@ -140,6 +140,37 @@ cell-mix: $(call db,place) $(call db,final)
 	done; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views
+
+VIEW_DIR    := $(FLOW_DIR)/views
+VIEW_FILES  := prase_ltm.lef prase_ltm_func.sdc prase_ltm_shift.sdc \
+               prase_ltm_ss.lib prase_ltm_tt.lib prase_ltm_ff.lib \
+               prase_ltm.v prase_ltm.spef prase_ltm.gds
+
+# The first session writes the abstract and the constraints, and each Liberty
+# session reads the functional SDC back from it.
+views: $(call db,final)
+	mkdir -p $(VIEW_DIR)
+	rm -f $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/runtime.txt
+	$(call TIMED,abstract,views) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views.log
+	for corner in ss tt ff; do \
+	    CORNER=$$corner $(call TIMED,liberty_$$corner,views) $(OPENROAD) flow/views.tcl \
+	        2>&1 | tee $(VIEW_DIR)/views_$$corner.log; \
+	done
+	cp $(FLOW_DIR)/final/prase_ltm.v $(FLOW_DIR)/final/prase_ltm.spef $(FLOW_DIR)/final/prase_ltm.gds $(VIEW_DIR)/
+	status=0; \
+	for file in $(VIEW_FILES); do \
+	    if [[ ! -s $(VIEW_DIR)/$$file ]]; then \
+	        echo "views: $(VIEW_DIR)/$$file is missing or empty"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Verification
 # ============================================================================
@@ -190,7 +221,7 @@ signoff-run: $(call db,final)
 # runs, even after another has failed, and the target fails if any did.
 signoff: $(call db,final)
 	status=0; \
-	for target in signoff-run clock-report stage-slack cell-mix scan-flush xcheck; do \
+	for target in signoff-run views clock-report stage-slack cell-mix scan-flush xcheck; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -59,6 +59,66 @@ stops the input after about that many pixels.
 4 Hand-off views
 ================
 
-``make handoff`` builds the views that the SoC needs from the signed-off
-database: GDS, the final netlist, a LEF abstract, Liberty timing views for the
-slow and fast corners, SPEF and the constraints of both modes (constraints/).
+The views that the SoC needs are written by ``make views`` from the database
+and extraction of the final stage into ``$(FLOW_DIR)/views/``. The target runs
+OpenROAD once for the abstract and both constraint sets and once per corner
+for the timing models, copies the final netlist, SPEF and GDS, and fails if
+any file is missing or empty. ``make signoff`` runs it after the sign-off run.
+
+The files are listed below.
+
+========================  =================================================  ======
+file                      contents                                           corner
+========================  =================================================  ======
+``prase_ltm.lef``         abstract with size, pins and obstructions          all
+``prase_ltm_func.sdc``    functional constraints, 1.0 GHz                    all
+``prase_ltm_shift.sdc``   scan shift constraints, 100 MHz                    all
+``prase_ltm_ss.lib``      timing model                                       SS
+``prase_ltm_tt.lib``      timing model                                       TT
+``prase_ltm_ff.lib``      timing model                                       FF
+``prase_ltm.v``           final netlist without taps and fill                all
+``prase_ltm.spef``        extracted parasitics, one rule set                 all
+``prase_ltm.gds``         layout                                             all
+========================  =================================================  ======
+
+4.1 Abstract
+------------
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``.
+Every occupied layer from M1 to M9 is one obstruction over the whole block, so
+the SoC routes nothing across it. The supplies ``VDD`` and ``VSS`` are pins on
+the M9 straps alone, since the M8 straps are internal to the grid. Signal pins
+are on M4 at the west and east edges and on M5 at the south edge. The ``clk``
+and scan pins reach 0.1 um below the south edge, while the obstructions are
+cut back to the die. The session checks the size against the die and the pins
+against the ports of the database.
+
+4.2 Constraints
+---------------
+
+Each mode's SDC is read against the final database and written back by
+``write_sdc``. Every port budget then names, as its reference pin, the
+register nearest the mean clock arrival, and the clock is propagated.
+
+4.3 Timing models
+-----------------
+
+Each Liberty file is written by ``write_timing_model`` in its own session,
+which holds only that corner's libraries. The model is taken from the
+functional SDC with two changes. ``scan_en`` is timed as a port, as in the
+flow, so that ``scan_en`` and ``scan_in`` keep their arcs. The driving cell on
+``clk`` is left out, because the model would count it into every arc. A model
+holds:
+
+- clock-to-output arcs from ``clk``, as tables over the output load,
+- setup and hold of every input to ``clk``, as single values,
+- minimum and maximum clock tree path arcs, which give the insertion delay that
+  the SoC clock tree must balance,
+- ``VDD`` and ``VSS`` as supply pins at the corner's voltage.
+
+Note that a model carries no on-chip variation derate, and that its
+clock-to-output delay is the late arrival, which also serves the SoC's hold
+check. The macros have a typical view only, which serves every corner.
+``m_axis_tuser[1]`` is a constant and has no arc. The session checks that the
+pins match the ports of the database, that every kind of arc is present and
+that the file reads back.

@@ -1,0 +1,210 @@
+# ============================================================================
+# views.tcl
+# Hand-off abstract, constraints and Liberty of the final block
+# ============================================================================
+
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $threads
+
+set view_dir [file join $flow_dir views]
+set final_db $flow_dir/final/$design.odb
+set spef     $flow_dir/final/$design.spef
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+foreach input [list $final_db $spef] {
+    if {![file readable $input]} {
+        error "views: cannot read $input"
+    }
+}
+if {$corner ne "" && ![dict exists $corner_tag $corner]} {
+    error "views: unknown corner $corner"
+}
+file mkdir $view_dir
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+# A Liberty session holds its own corner alone. With several corners loaded,
+# write_timing_model gives every corner's view the slowest clock-to-output.
+# The constraint session loads the flow's corners, so the port budgets refer to
+# the same register as in the flow.
+set session_corners [expr {$corner eq "" ? $corners : [list $corner]}]
+
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+define_corners {*}$session_corners
+foreach name $session_corners {
+    foreach lib [concat [cell_libs $name] $macro_libs] {
+        read_liberty -corner $name $lib
+    }
+}
+read_db $final_db
+
+# Final extraction
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+read_spef $spef
+set ::clock_tree_built 1
+
+set block [ord::get_db_block]
+set ports [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
+set signal_ports [lsort [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]]
+
+proc read_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+proc write_text {path text} {
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
+if {$corner eq ""} {
+
+    # ------------------------------------------------------------------------
+    # LEF abstract
+    # ------------------------------------------------------------------------
+
+    # Every occupied layer, M1 to M9, becomes one obstruction over the whole
+    # block. The SoC routes nothing over it and meets the supplies on M9.
+    set lef $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # The south pins are centred on the die edge and reach 0.1 um below it.
+    # The obstructions are cut back to the die, so that they stay inside SIZE.
+    set units [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        expr {$value / double($units)}
+    }] die_x0 die_y0 die_x1 die_y1
+    set lines {}
+    set in_obs 0
+    foreach line [split [read_text $lef] \n] {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+        if {$in_obs && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+            set line [format "%s%.10g %.10g %.10g %.10g%s" $head [expr {max($x0, $die_x0)}] \
+                [expr {max($y0, $die_y0)}] [expr {min($x1, $die_x1)}] [expr {min($y1, $die_y1)}] $tail]
+        }
+        lappend lines $line
+    }
+    write_text $lef [join $lines \n]
+
+    # Size and pins held against the database
+    set text [read_text $lef]
+    if {![regexp -line {^\s*SIZE (\S+) BY (\S+) ;} $text -> width height]
+        || abs($width - ($die_x1 - $die_x0)) > 1e-3 || abs($height - ($die_y1 - $die_y0)) > 1e-3} {
+        error "views: $lef does not give the die size"
+    }
+    set lef_pins [lsort [lmap {match name} [regexp -all -inline -line {^  PIN (\S+)$} $text] {set name}]]
+    if {$lef_pins ne $ports} {
+        error "views: the pins of $lef differ from the block's [llength $ports] ports"
+    }
+    foreach supply {VDD VSS} {
+        if {![regexp "\n  PIN $supply\n(.*?)\n  END $supply\n" $text -> body]
+            || ![regexp "LAYER $supply_pin_layer ;" $body]} {
+            error "views: $lef has no $supply pin on $supply_pin_layer"
+        }
+    }
+    puts "views: $lef, $width by $height um, [llength $lef_pins] pins"
+
+    # ------------------------------------------------------------------------
+    # Constraints by mode
+    # ------------------------------------------------------------------------
+
+    # OpenSTA holds one constraint set a session, so the session is cleared
+    # between the modes. The clear drops the parasitics, which are read again
+    # because the port budgets refer to the mean clock arrival.
+    foreach mode {func shift} {
+        if {$mode ne "func"} {
+            sta::clear_sta
+            read_spef $spef
+        }
+        read_constraints constraints/${design}_$mode.sdc
+        write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
+        puts "views: $view_dir/${design}_$mode.sdc"
+    }
+
+} else {
+
+    # ------------------------------------------------------------------------
+    # Liberty timing model
+    # ------------------------------------------------------------------------
+
+    # write_timing_model counts the clock port's driving cell into every arc,
+    # so the functional SDC is read back without the clock's set_driving_cell.
+    set sdc $view_dir/${design}_func.sdc
+    if {![file readable $sdc]} {
+        error "views: cannot read $sdc, which the session without CORNER writes"
+    }
+    set removed [regsub -all -line {^set_driving_cell .* \[get_ports \{clk\}\]\n} [read_text $sdc] {} trimmed]
+    if {$removed != 1} {
+        error "views: $sdc holds $removed driving cells on clk, not one"
+    }
+    set handle [file tempfile model_sdc ${design}_model.sdc]
+    puts -nonewline $handle $trimmed
+    close $handle
+    read_constraints $model_sdc
+    file delete $model_sdc
+
+    # The model times scan_en as a port, as the flow does, so that scan_en and
+    # scan_in keep their setup and hold arcs for the SoC's shift mode.
+    unset_case_analysis [get_ports $scan_enable_port]
+
+    # Nothing is timed ahead of the model. write_timing_model takes the output
+    # arrivals of an earlier update as they are, with the SDC's port loads and
+    # derates in them, and adds its own load table on top.
+    set lib $view_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+
+    # The model gives the supplies as plain input pins. They are rewritten as
+    # pg_pins at the corner's voltage, as in the macros' Liberty, so that they
+    # agree with the LEF supply pins and are never timed as inputs.
+    set text [read_text $lib]
+    if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+        error "views: $lib gives no nominal voltage"
+    }
+    set maps {}
+    foreach bterm [$block getBTerms] {
+        set type [$bterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set name [$bterm getName]
+        set level [expr {$type eq "POWER" ? $voltage : 0}]
+        set role  [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+        set pin_pattern "\n    pin\\(\"$name\"\\) \\{\n\[^\}\]*\\}"
+        set pg_pin "\n    pg_pin ($name) {\n      pg_type : $role;\n      voltage_name : \"$name\";\n    }"
+        if {[regsub $pin_pattern $text $pg_pin text] != 1} {
+            error "views: $lib has no pin $name to make a supply"
+        }
+        append maps "  voltage_map ($name, $level);\n"
+    }
+    regsub -line {^(\s*nom_voltage\s*:.*\n)} $text "\\1$maps" text
+    write_text $lib $text
+
+    # Pins and arcs held against the database, and the file read back
+    set lib_pins [lsort [lmap {match name} [regexp -all -inline {\spin\("([^"]+)"\)} $text] {set name}]]
+    set pg_pins  [lsort [lmap {match name} [regexp -all -inline {\spg_pin \((\S+)\)} $text] {set name}]]
+    if {$lib_pins ne $signal_ports} {
+        error "views: the pins of $lib differ from the block's [llength $signal_ports] signal ports"
+    }
+    if {[lsort [concat $lib_pins $pg_pins]] ne $ports} {
+        error "views: the supply pins of $lib differ from the block's"
+    }
+    foreach arc {rising_edge setup_rising hold_rising max_clock_tree_path} {
+        if {![regexp "timing_type : $arc;" $text]} {
+            error "views: $lib has no $arc arc"
+        }
+    }
+    read_liberty $lib
+    puts "views: $lib, [llength $lib_pins] signal pins, supplies [join $pg_pins {, }] at $voltage V"
+}
