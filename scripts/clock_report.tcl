@@ -50,6 +50,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_constraints constraints/prase_ltm_$mode.sdc
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# leaves the gated registers unclocked in shift mode. The gates are transparent
+# to the clock in both states, so the hold on scan_en is taken off here.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # A routed database is extracted, a placed one estimated
 set block  [ord::get_db_block]
 set routed 0
@@ -154,6 +161,9 @@ if {![llength $clocked]} {
         puts $report [format "%-28s %8.1f ps" "macro lead" [expr {$mean - $macro_mean}]]
     }
     puts $report "\nArrivals are late arrivals with the SDC's derates, in ps."
+    if {[llength $clocked] < [llength $registers]} {
+        set failed 1
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -180,7 +190,7 @@ close $report
 puts [exec cat $::env(REPORT_DIR)/clock_${mode}_$corner.txt]
 
 if {$failed} {
-    error "clock_report: no register is clocked in $mode mode at $corner"
+    error "clock_report: [expr {[llength $registers] - [llength $clocked]}] of [llength $registers] registers have no propagated clock in $mode mode at $corner"
 }
 if {[llength $over] && $slew_binding} {
     error "clock_report: [llength $over] clock tree pins over $slew_limit_ps ps at $corner in $mode mode"
