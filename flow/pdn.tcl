@@ -41,7 +41,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the other net, which the stack's M6 pad would short. Cut pitches keep the
 # V6 and V8 spacing of the DRC deck. Four cut rows at most keep the stack's M6
 # pad under the deck's 640 nm (M6.W.2), which the full width of M8 breaks.
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 4 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 6 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------

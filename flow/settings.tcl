@@ -117,14 +117,14 @@ set rail_width       0.018
 set rail_pitch       0.54
 set m5_strap         {0.12  0.072 5.376 0.240}
 set m6_strap         {0.288 0.096 5.4   0.513}
-set m8_strap         {1.6   1.1   21.6  2.1}
-set m9_strap         {1.6   2.0   21.6  2.0}
+set m8_strap         {1.6   1.1   5.4   2.1}
+set m9_strap         {1.6   1.1   5.4   2.0}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density    0.60
+set place_density    0.45
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICG*}
 set setup_margin_ps  0
 set repair_tns_pct   100
