@@ -221,7 +221,7 @@ signoff-run: $(call db,final)
 # runs, even after another has failed, and the target fails if any did.
 signoff: $(call db,final)
 	status=0; \
-	for target in signoff-run views clock-report stage-slack cell-mix scan-flush xcheck; do \
+	for target in signoff-run views flow-check clock-report stage-slack cell-mix scan-flush xcheck; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -122,3 +122,29 @@ check. The macros have a typical view only, which serves every corner.
 ``m_axis_tuser[1]`` is a constant and has no arc. The session checks that the
 pins match the ports of the database, that every kind of arc is present and
 that the file reads back.
+
+5 Supplies
+==========
+
+The block has one supply pair, ``VDD`` at 0.7 V nominal and ``VSS``. Its pins
+are the M9 straps, which run north to south over the whole block, 1.6 um wide
+at a pitch of 5.4 um per net (doc/plan.rst, section 7.6). M8 and M9 carry
+nothing else, so the SoC may route no signal on them across the block.
+
+The block's budget of 3% static drop per rail assumes that the SoC feeds the
+straps from its bump array at the points listed below, which the sign-off
+configuration uses as its sources. The measured drop is given in the README. Each point is one bump landing on a strap
+of its net, one of each rail every 43.2 um in x and y, and the rails are
+staggered by 21.6 um. A sparser feed raises the drop in the north-east
+corner, where the six table macros stand.
+
+=====  ========================================  ==================================
+net    x of the bump centres (um)                y of the bump centres (um)
+=====  ========================================  ==================================
+VDD    7.4, 50.6, 93.8, 137.0, 180.2             6.96, 50.16, 93.36, 136.56
+VSS    26.3, 69.5, 112.7, 155.9                  25.86, 69.06, 112.26
+=====  ========================================  ==================================
+
+Coordinates are from the lower left corner of the die. The drop across the
+SoC's own grid and bumps comes on top of the block's and is not part of its
+budget.

@@ -584,8 +584,8 @@ M1     rails on the cell rows      0.018    --       0.54     0
 M2     rails on the cell rows      0.018    --       0.54     0
 M5     vertical straps             0.12     0.072    5.376    0.240
 M6     horizontal straps           0.288    0.096    5.4      0.513
-M8     horizontal straps           1.6      1.1      21.6     2.1
-M9     vertical straps, pins       1.6      2.0      21.6     2.0
+M8     horizontal straps           1.6      1.1      5.4      2.1
+M9     vertical straps, pins       1.6      1.1      5.4      2.0
 =====  ==========================  =======  =======  =======  ======
 
 The rails reach M5 through stacked vias, and M5 and M6 are joined where they
@@ -593,9 +593,9 @@ cross. The macros' M4 supply pins are reached from the M5 straps over them.
 M8 runs parallel to M6, so it is reached from M5 by a via stack of one cut
 column (V5 to V7) at every crossing of M5 and M8, and M8 and M9 are joined
 where they cross. The cut pitches are 0.078 um on V6 and 0.114 um on V8, as
-the DRC deck requires. A stack has four cut rows at most, since one over the
+the DRC deck requires. A stack has six cut rows at most, since one over the
 full 1.6 um of an M8 strap gives an M6 pad taller than the deck's 640 nm
-(M6.W.2).
+(M6.W.2). Six rows at a pitch of 0.078 um span 0.42 um of cuts.
 
 The M7 pads of the stacks are one track wide (0.032 um). A VDD and VSS strap
 pair is 0.192 um from centre to centre, which is one reservation period, and
@@ -609,10 +609,16 @@ Each M8 strap covers only M6 straps of its own net, since the stack's M6 pad
 would short any other. Relative to the core edge, VSS M6 straps lie at 0.369
 to 0.657 and VDD M6 straps at 0.753 to 1.041 um in each 5.4 um period. The VSS
 M8 strap at 1.3 to 2.9 um and the VDD M8 strap at 4.0 to 5.6 um fall between
-them with at least 0.17 um to spare, and the 21.6 um M8 pitch is four M6
-periods.
+them with at least 0.17 um to spare, and the M8 pitch is one M6 period. M8
+and M9 each use 3.2 um of every 5.4 um, which is as dense as the deck's 1 um
+spacing between long M8 or M9 edges allows at this width.
 
-Static IR drop is not analysed yet.
+The SoC feeds the M9 straps through its bumps, one of each rail every 43.2 um
+in x and y, the rails staggered by 21.6 um (doc/integration.rst, section 5).
+The sign-off analysis takes exactly those points as its sources. The grid was
+made dense on M8 and M9 because the drop is set by the lateral path from the
+bumps to the table macros in the north-east corner, whose timing views give
+2.7 mW each on top of the 0.4 mW of the IR estimate (runs/ir_grid.rst).
 
 7.7 Taps and scan chains
 ------------------------

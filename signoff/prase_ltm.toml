@@ -51,28 +51,42 @@ what   = "constant_output"
 names  = ["m_axis_tuser[1]"]
 reason = "the output stream carries only pixels, whose TUSER codes are 00 and 01 (interface section 1), so bit 1 is held at 0"
 
-# Supply feeds, one at the middle of each M9 strap, which is a supply pin of
-# the block and meets the SoC's grid there
+# Supply feeds where the SoC's bumps land on the M9 straps: one bump of each
+# rail every 43.2 um in x and y, the rails staggered by 21.6 um
 [power]
 sources.VDD = [
-    ["M9",    8.3, 73.44],
-    ["M9",   29.9, 73.44],
-    ["M9",   51.5, 73.44],
-    ["M9",   73.1, 73.44],
-    ["M9",   94.7, 73.44],
-    ["M9",  116.3, 73.44],
-    ["M9",  137.9, 73.44],
-    ["M9",  159.5, 73.44],
-    ["M9",  181.1, 73.44],
+    ["M9",    7.4,   6.96],
+    ["M9",    7.4,  50.16],
+    ["M9",    7.4,  93.36],
+    ["M9",    7.4, 136.56],
+    ["M9",   50.6,   6.96],
+    ["M9",   50.6,  50.16],
+    ["M9",   50.6,  93.36],
+    ["M9",   50.6, 136.56],
+    ["M9",   93.8,   6.96],
+    ["M9",   93.8,  50.16],
+    ["M9",   93.8,  93.36],
+    ["M9",   93.8, 136.56],
+    ["M9",  137.0,   6.96],
+    ["M9",  137.0,  50.16],
+    ["M9",  137.0,  93.36],
+    ["M9",  137.0, 136.56],
+    ["M9",  180.2,   6.96],
+    ["M9",  180.2,  50.16],
+    ["M9",  180.2,  93.36],
+    ["M9",  180.2, 136.56],
 ]
 sources.VSS = [
-    ["M9",    4.7, 73.44],
-    ["M9",   26.3, 73.44],
-    ["M9",   47.9, 73.44],
-    ["M9",   69.5, 73.44],
-    ["M9",   91.1, 73.44],
-    ["M9",  112.7, 73.44],
-    ["M9",  134.3, 73.44],
-    ["M9",  155.9, 73.44],
-    ["M9",  177.5, 73.44],
+    ["M9",   26.3,  25.86],
+    ["M9",   26.3,  69.06],
+    ["M9",   26.3, 112.26],
+    ["M9",   69.5,  25.86],
+    ["M9",   69.5,  69.06],
+    ["M9",   69.5, 112.26],
+    ["M9",  112.7,  25.86],
+    ["M9",  112.7,  69.06],
+    ["M9",  112.7, 112.26],
+    ["M9",  155.9,  25.86],
+    ["M9",  155.9,  69.06],
+    ["M9",  155.9, 112.26],
 ]

@@ -1,0 +1,72 @@
+======================================
+Run: static drop and the M8 and M9 grid
+======================================
+
+The first sign-off power and drop analysis ran on the final database of the
+second routing run (``signoff run --only power,ir,parasitics,slack``, at
+commit b0da000). It fed each rail at one point in the middle of each of its
+nine M9 straps, and failed on both rails::
+
+    PASS  power        3 of 3 items passed, 504 s
+    FAIL  ir           0 of 2 items passed, 734 s
+            fail drop/VDD: 17.291 % (at most 3), 121 mV at u_chan_g.u_log2_table.u_ram (173.801, 127.92)
+            fail drop/VSS: 17.646 % (at most 3), 124 mV at u_chan_r.u_log2_table.u_ram (173.801, 141.456)
+    figures: power_mw=53.097
+
+Cause
+=====
+
+The analysis gives M8 and M9 a sheet resistance of 0.401 ohm, so a 1.6 um
+strap has 18 ohm over the 73 um from its middle to its end, and about 4 mA
+flows along each half. The sources were also not the SoC's. The block's M9
+straps are fed by the SoC's bumps, so they now stand at one bump of each rail
+every 43.2 um in x and y, the rails staggered by 21.6 um (doc/integration.rst,
+section 5).
+
+The worst point is in the column of six table macros at the north-east
+corner. Their timing views give each of them 2.69 mW of internal power at full
+rate (2.82 mW in all in power/instances.tsv), and sign-off adds the 0.4 mW of
+the limits' IR estimate to each instance, so the column draws about 19 mW in
+15 x 45 um. Those figures rest on the macros' typical-only views and are
+estimates.
+
+Grid variants
+=============
+
+The variants below were compared with OpenROAD's ``analyze_power_grid`` in a
+session outside the flow. It read the routed database, the instance powers of
+the sign-off run (power/instances.tsv) and the same layer resistances, and
+the grid was rebuilt in it by pdngen with the settings named. That session read
+14.7% on the first feed, where sign-off read 17.3%, so its figures only rank
+the variants. The table lists the worst drop of each rail.
+
+========================================  =============================  ======  ======
+grid                                      feed                           VDD     VSS
+========================================  =============================  ======  ======
+M8 and M9 at 21.6 um, 4 cut rows          middle of each M9 strap        14.7%   n/a
+M8 and M9 at 21.6 um, 4 cut rows          every M8 and M9 crossing       4.5%    n/a
+M8 and M9 at 21.6 um, 4 cut rows          bumps at 43.2 um               6.1%    8.9%
+M8 and M9 at 10.8 um, 4 cut rows          bumps at 43.2 um               5.3%    6.2%
+M8 at 5.4 um, M9 at 10.8 um, 4 cut rows   bumps at 43.2 um               3.1%    4.3%
+M8 and M9 at 5.4 um, 6 cut rows           bumps at 43.2 um               2.8%    3.8%
+same grid                                 bumps shifted by 21.6 um       3.2%    3.7%
+same, own M5 straps over the tables       bumps at 43.2 um               8.3%    9.3%
+========================================  =============================  ======  ======
+
+With every crossing fed, the average drop was 1.6 mV, so the lower layers
+carry the current well except at the table macros. There about 10 mV is lost
+between the macros' M4 pins and the nearest M5 to M8 stacks. A macro grid of
+its own for the table macros made matters worse, because pdngen then cut the
+core M5 straps and their stacks over them, and a version with its own stacks
+to M8 left M4 pins of the tables unconnected (PSM-0069).
+
+Fix
+===
+
+The grid now has M8 and M9 straps every 5.4 um, which is as dense as the
+deck's 1 um spacing between long M8 or M9 edges allows at 1.6 um, and six cut
+rows in each M5 to M8 stack, within the 640 nm limit on the M6 pad (M6.W.2).
+M8 and M9 carry no signals, so the denser straps cost only the stacks' pads on
+M6 and M7. Global routing of the new grid showed no overflow, with M6 at
+2.9% and M7 at 2.5% of their capacity. The drop that sign-off reads on the
+routed block is recorded in runs/signoff.rst.

@@ -1,0 +1,56 @@
+=====================================
+Run: own reports on a final database
+=====================================
+
+The clock, stage slack, cell mix and scan flush reports first ran on the final
+database of the second routing run (flow at commit b0da000, old grid). Each
+was then run on a database made bad on purpose, by an OpenROAD session that
+swapped cell masters in a copy, and seen to fail. None of the bad databases is
+kept.
+
+Results
+=======
+
+The figures of the final database are listed below.
+
+=================  ==========================================  ========
+report             figure                                      verdict
+=================  ==========================================  ========
+clock, func, SS    skew 96.6 ps, insertion 377.9 to 474.5 ps   pass
+clock, func, TT    skew 70.8 ps, worst slew 52.6 ps            pass
+clock, shift, TT   340 of 4,927 registers clocked              pass (wrong)
+stage slack, SS    worst +114.0 ps (E11, ``m_axis_tready``)    pass
+cell mix, final    SLVT 19.5%, utilization 54.9%               pass
+scan flush         8 chains, 0 of 64 bits wrong                pass
+=================  ==========================================  ========
+
+The shift-mode clock report counted only 340 registers, because OpenSTA
+passes no rising edge through an ICG whose SE input is held at 1 by the case
+analysis on ``scan_en``. The report passed all the same, which it must not.
+It now takes the case off ``scan_en`` in shift mode, since the gates pass the
+clock in both states, and fails on any register without a propagated clock.
+On the same database it then clocked all 4,927 registers, with the same skew
+as in functional mode.
+
+Bad inputs
+==========
+
+Each report failed on its bad input, as listed below.
+
+=====================================  ============  ==============================================
+bad input                              report        first failure
+=====================================  ============  ==============================================
+every L and R logic cell made SLVT     cell mix      ``SLVT share 100.0 % is over 35 %``
+every combinational L and SL cell      stage slack   ``negative setup slack at E0, E1, E2, E3, E5,
+made RVT                                             E7, E8, E9`` (E2 at -233.6 ps)
+124 leaf clock buffers made BUFx2,     clock, TT     ``5 clock tree pins over 60.0 ps``
+on the clock tree database                           (63.9 ps at ``u_config.u_width_gate``)
+missing database                       clock         ``cannot read .../missing.odb``
+=====================================  ============  ==============================================
+
+The leaf buffers were swapped on the clock tree database because a swap of a
+different footprint on a routed database leaves its wires off the new pins, and
+the extraction then writes nets without connections. The clock report read
+that database with estimated parasitics. Swapping every clock buffer and gate
+to RVT on the routed database moved the worst slew at TT only from 52.6 to
+51.5 ps, which passed, as it should.
