@@ -38,9 +38,11 @@ styles = {
 }
 
 # A routed DEF is drawn with its signal layers in place of the cell outlines,
-# which fill covers everywhere (-rd routed=1)
+# which fill covers everywhere, and without the M8 and M9 mesh, which would
+# cover the rest (-rd routed=1)
 if globals().get("routed") == "1":
-    del styles["OUTLINE"]
+    for name in ("OUTLINE", "M8", "M9"):
+        del styles[name]
     for name, colour in (("M2", 0x9fc5e8), ("M3", 0xb6d7a8), ("M4", 0xf9cb9c),
                          ("M5", 0xd5a6bd), ("M6", 0xffe599), ("M7", 0x76a5af)):
         styles[name] = (colour, colour, 0)

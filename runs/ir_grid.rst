@@ -68,5 +68,19 @@ deck's 1 um spacing between long M8 or M9 edges allows at 1.6 um, and six cut
 rows in each M5 to M8 stack, within the 640 nm limit on the M6 pad (M6.W.2).
 M8 and M9 carry no signals, so the denser straps cost only the stacks' pads on
 M6 and M7. Global routing of the new grid showed no overflow, with M6 at
-2.9% and M7 at 2.5% of their capacity. The drop that sign-off reads on the
-routed block is recorded in runs/signoff.rst.
+2.9% and M7 at 2.5% of their capacity.
+
+Result
+======
+
+Sign-off read 3.02% on VDD and 4.23% on VSS on the routed block with the new
+grid (runs/signoff.rst), so both rails still miss 3%. The session outside the
+flow read 2.65% and 3.70% on the same database and feed, so sign-off reads
+about 1.14 times its figure.
+
+On that database the session then rebuilt the grid with the M5 straps at
+half their pitch (2.688 um, 14 reservation periods), which doubles the M5
+straps over the table macros and the stacks to M8. It read 2.10% and 3.10%,
+or about 2.4% and 3.5% at sign-off's scale. That would close VDD, but VSS
+needs a closer feed or a stronger path to the table column as well. Neither
+has been routed.

@@ -6,7 +6,8 @@ Each run that decided something is listed below, with a record of its own in
 this folder. Slacks are at SS for setup and FF for hold, in ps. Placed runs
 use ideal clocks, so their hold figures come before the clock tree. The
 slacks of route are those at global route, and its DRC figure is the
-detailed router's count.
+detailed router's count. The slacks of signoff are the sign-off run's, and its
+DRC figure is the deck's count on the sampled windows.
 
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========
 run                        stage reached   WNS      TNS     hold     overflow  DRC    std cell area   commit
@@ -17,4 +18,7 @@ place_frozen               placement       +100.6   0       n/a      n/a       n
 cts_tree                   clock tree      +69.5    0       -5.0     n/a       n/a    4,943.3 um2     after 33c0e8c
 route                      detailed route  +50.7    0       +10.0    0         0      n/a             90f27fc
 route (second run)         detailed route  +51.7    0       +10.0    0         0      4,953.0 um2     89844e7
+final_eco                  final           +74.0    0       +0.4 SS  n/a       0      4,953.0 um2     b0da000
+density                    global route    +76.4    0       +10.0    0         n/a    n/a             b0da000
+signoff                    final, GDS      +96.4    0       +4.4     0         0      4,870.3 um2     7b6fbd7
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========
