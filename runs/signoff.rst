@@ -105,4 +105,7 @@ Left open
   M4 to M7 at global routing, and in the final DEF only 3,235 um of the
   17,972 um of clock wire lie on M5 and above (M3 6,151 um, M4 5,445 um,
   M2 3,141 um).
-- DRC saw only the sampled windows.
+- DRC saw only sampled windows. Two more draws of 57 windows
+  (``--only drc --seed 2`` and ``--seed 3``) passed as well, with 20,970 and
+  20,923 markers in rules that stock blocks break too. The draws may overlap,
+  so at most 171 of the 285 windows have been checked.

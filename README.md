@@ -36,7 +36,7 @@ involve the macros rest on their typical-only views, so they are estimates.
 | clock skew at port registers | sign-off's bar | 41.2 ps, passed | signoff |
 | clock-pin slew at TT | 60 ps | 59.0 ps | signoff (clock report) |
 | static IR drop | 3% per rail | 3.02% VDD, 4.23% VSS, **open** | signoff, ir_grid |
-| DRC, LVS | clean | 0 violations on 57 sampled windows; LVS of metal and vias clean | signoff |
+| DRC, LVS | clean | 0 violations in three draws of 57 of 285 windows; LVS of metal and vias clean | signoff |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% lines and branches | signoff |
 
 ## Status
@@ -63,7 +63,8 @@ Open:
   connection to the grid (runs/ir_grid.rst),
 - clock wires lie mostly on M2 to M4 (3,235 of 17,972 um on M5 and above),
   where M5 and above were asked for,
-- DRC has run on a sample of the die's windows only,
+- DRC has run on three samples of the die's windows only (at most 171 of
+  285),
 - the design is about 22,000 cells below the planned 50,000, because HTAPS 21
   is the largest accepted value (runs/2026-12-25_sizing.rst).
 
