@@ -82,5 +82,39 @@ On that database the session then rebuilt the grid with the M5 straps at
 half their pitch (2.688 um, 14 reservation periods), which doubles the M5
 straps over the table macros and the stacks to M8. It read 2.10% and 3.10%,
 or about 2.4% and 3.5% at sign-off's scale. That would close VDD, but VSS
-needs a closer feed or a stronger path to the table column as well. Neither
-has been routed.
+needs a closer feed or a stronger path to the table column as well.
+
+Routed trial
+============
+
+A copy of the flow at commit 07ffa96 with two settings changed then ran to
+GDS: M5 straps every 2.688 um, and clock nets given M5 to M7 in place of M4 to
+M7 (the second for the open item on clock wire layers). Its full sign-off run
+confirmed the estimate::
+
+    FAIL  ir           1 of 3 items passed, 632 s
+            fail drop/VSS: 3.5397 % (at most 3), 24.8 mV at u_chan_r.u_exp2_table.u_ram (173.801, 134.496)
+    drop/VDD: 2.3916 % (at most 3), 16.7 mV at u_chan_b.u_log2_table.u_ram (173.801, 114)
+    SIGNOFF FAIL prase_ltm (not signed off): 27 passed; failed: ir
+
+The figures of the trial are listed below against the block of
+runs/signoff.rst.
+
+===============================  ================  ================
+item                             block             trial
+===============================  ================  ================
+drop, VDD / VSS                  3.02% / 4.23%     2.39% / 3.54%
+setup at SS, hold at FF          +96.4 / +4.4 ps   +90.3 / +3.1 ps
+clock-pin slew at TT (own)       59.0 ps           64.0 ps, fails
+clock wire on M5 to M7           3,235 of 17,972   5,680 of 18,106
+                                 um                um
+detailed routing                 97 min            95 min
+wire length                      179,713 um        185,449 um
+===============================  ================  ================
+
+The clock report failed on the trial at TT, with five pins over 60 ps, the
+worst at ``u_rgb_delay.u_f4_gate.u_icg/CLK``, because the clock nets now climb
+to M5 for every run between sinks. Most clock wire still lies on M2 to M4,
+where the detailed router takes the pin access of the leaf nets. The trial
+was therefore not taken into the flow. The M5 pitch alone is the next change
+to route, and VSS needs more besides.

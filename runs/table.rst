@@ -7,7 +7,8 @@ this folder. Slacks are at SS for setup and FF for hold, in ps. Placed runs
 use ideal clocks, so their hold figures come before the clock tree. The
 slacks of route are those at global route, and its DRC figure is the
 detailed router's count. The slacks of signoff are the sign-off run's, and its
-DRC figure is the deck's count on the sampled windows.
+DRC figure is the deck's count on the sampled windows. The grid trial ran on
+a copy of the flow at 07ffa96 with two settings changed (runs/ir_grid.rst).
 
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========
 run                        stage reached   WNS      TNS     hold     overflow  DRC    std cell area   commit
@@ -21,4 +22,5 @@ route (second run)         detailed route  +51.7    0       +10.0    0         0
 final_eco                  final           +74.0    0       +0.4 SS  n/a       0      4,953.0 um2     b0da000
 density                    global route    +76.4    0       +10.0    0         n/a    n/a             b0da000
 signoff                    final, GDS      +96.4    0       +4.4     0         0      4,870.3 um2     7b6fbd7
+grid trial (ir_grid)       final, GDS      +90.3    0       +3.1     0         0      4,871.7 um2     07ffa96+2
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========
