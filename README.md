@@ -60,9 +60,11 @@ Closed:
 Open:
 - static IR drop on both rails, in signoff/pending. The six table macros in
   the north-east corner draw about 19 mW, and the drop there is set by their
-  connection to the grid (runs/ir_grid.rst),
+  connection to the grid. A routed trial with the M5 straps at half pitch
+  gave 2.39% on VDD and 3.54% on VSS (runs/ir_grid.rst),
 - clock wires lie mostly on M2 to M4 (3,235 of 17,972 um on M5 and above),
-  where M5 and above were asked for,
+  where M5 and above were asked for. Giving the clock nets M5 to M7 in the
+  trial raised that to 5,680 um but broke the 60 ps clock-pin slew at TT,
 - DRC has run on three samples of the die's windows only (at most 171 of
   285),
 - the design is about 22,000 cells below the planned 50,000, because HTAPS 21
