@@ -151,8 +151,8 @@ VIEW_FILES  := prase_ltm.lef prase_ltm_func.sdc prase_ltm_shift.sdc \
                prase_ltm_ss.lib prase_ltm_tt.lib prase_ltm_ff.lib \
                prase_ltm.v prase_ltm.spef prase_ltm.gds
 
-# The first session writes the abstract and the constraints, and each Liberty
-# session reads the functional SDC back from it.
+# The first run writes the abstract and the constraints, and each Liberty
+# run reads the functional SDC back from it.
 views: $(call db,final)
 	mkdir -p $(VIEW_DIR)
 	rm -f $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/runtime.txt

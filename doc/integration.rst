@@ -90,7 +90,7 @@ the SoC routes nothing across it. The supplies ``VDD`` and ``VSS`` are pins on
 the M9 straps alone, since the M8 straps are internal to the grid. Signal pins
 are on M4 at the west and east edges and on M5 at the south edge. The ``clk``
 and scan pins reach 0.1 um below the south edge, while the obstructions are
-cut back to the die. The session checks the size against the die and the pins
+cut back to the die. The run checks the size against the die and the pins
 against the ports of the database.
 
 4.2 Constraints
@@ -103,7 +103,7 @@ register nearest the mean clock arrival, and the clock is propagated.
 4.3 Timing models
 -----------------
 
-Each Liberty file is written by ``write_timing_model`` in its own session,
+Each Liberty file is written by ``write_timing_model`` in its own OpenROAD run,
 which holds only that corner's libraries. The model is taken from the
 functional SDC with two changes. ``scan_en`` is timed as a port, as in the
 flow, so that ``scan_en`` and ``scan_in`` keep their arcs. The driving cell on
@@ -119,7 +119,7 @@ holds:
 Note that a model carries no on-chip variation derate, and that its
 clock-to-output delay is the late arrival, which also serves the SoC's hold
 check. The macros have a typical view only, which serves every corner.
-``m_axis_tuser[1]`` is a constant and has no arc. The session checks that the
+``m_axis_tuser[1]`` is a constant and has no arc. The run checks that the
 pins match the ports of the database, that every kind of arc is present and
 that the file reads back.
 

@@ -25,17 +25,17 @@ file mkdir $view_dir
 # Libraries and design
 # ----------------------------------------------------------------------------
 
-# A Liberty session holds its own corner alone. With several corners loaded,
+# A Liberty run holds its own corner alone. With several corners loaded,
 # write_timing_model gives every corner's view the slowest clock-to-output.
-# The constraint session loads the flow's corners, so the port budgets refer to
+# The constraint run loads the flow's corners, so the port budgets refer to
 # the same register as in the flow.
-set session_corners [expr {$corner eq "" ? $corners : [list $corner]}]
+set run_corners [expr {$corner eq "" ? $corners : [list $corner]}]
 
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
-define_corners {*}$session_corners
-foreach name $session_corners {
+define_corners {*}$run_corners
+foreach name $run_corners {
     foreach lib [concat [cell_libs $name] $macro_libs] {
         read_liberty -corner $name $lib
     }
@@ -122,7 +122,7 @@ if {$corner eq ""} {
     # Constraints by mode
     # ------------------------------------------------------------------------
 
-    # OpenSTA holds one constraint set a session, so the session is cleared
+    # OpenSTA holds one constraint set a run, so the timer is cleared
     # between the modes. The clear drops the parasitics, which are read again
     # because the port budgets refer to the mean clock arrival.
     foreach mode {func shift} {
@@ -145,7 +145,7 @@ if {$corner eq ""} {
     # so the functional SDC is read back without the clock's set_driving_cell.
     set sdc $view_dir/${design}_func.sdc
     if {![file readable $sdc]} {
-        error "views: cannot read $sdc, which the session without CORNER writes"
+        error "views: cannot read $sdc, which the run without CORNER writes"
     }
     set removed [regsub -all -line {^set_driving_cell .* \[get_ports \{clk\}\]\n} [read_text $sdc] {} trimmed]
     if {$removed != 1} {

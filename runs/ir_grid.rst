@@ -34,9 +34,9 @@ Grid variants
 =============
 
 The variants below were compared with OpenROAD's ``analyze_power_grid`` in a
-session outside the flow. It read the routed database, the instance powers of
+run outside the flow. It read the routed database, the instance powers of
 the sign-off run (power/instances.tsv) and the same layer resistances, and
-the grid was rebuilt in it by pdngen with the settings named. That session read
+the grid was rebuilt in it by pdngen with the settings named. That run read
 14.7% on the first feed, where sign-off read 17.3%, so its figures only rank
 the variants. The table lists the worst drop of each rail.
 
@@ -74,11 +74,11 @@ Result
 ======
 
 Sign-off read 3.02% on VDD and 4.23% on VSS on the routed block with the new
-grid (runs/signoff.rst), so both rails still miss 3%. The session outside the
+grid (runs/signoff.rst), so both rails still miss 3%. The run outside the
 flow read 2.65% and 3.70% on the same database and feed, so sign-off reads
 about 1.14 times its figure.
 
-On that database the session then rebuilt the grid with the M5 straps at
+On that database the same run then rebuilt the grid with the M5 straps at
 half their pitch (2.688 um, 14 reservation periods), which doubles the M5
 straps over the table macros and the stacks to M8. It read 2.10% and 3.10%,
 or about 2.4% and 3.5% at sign-off's scale. That would close VDD, but VSS

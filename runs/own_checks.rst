@@ -4,7 +4,7 @@ Run: own reports on a final database
 
 The clock, stage slack, cell mix and scan flush reports first ran on the final
 database of the second routing run (flow at commit b0da000, old grid). Each
-was then run on a database made bad on purpose, by an OpenROAD session that
+was then run on a database made bad on purpose, by an OpenROAD run that
 swapped cell masters in a copy, and seen to fail. None of the bad databases is
 kept.
 

@@ -5,7 +5,7 @@
 
 # Run as: REPORT_DB=ODB REPORT_DIR=DIR CORNER=ss|ff|tt MODE=func|shift
 #         openroad -exit scripts/clock_report.tcl
-# One corner is loaded a session, as sign-off times them.
+# One corner is loaded a run, as sign-off times them.
 
 source flow/settings.tcl
 source flow/checks.tcl
