@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                       # ceiling, twice the planned 50,000
+cells = 60000                        # ceiling, twice the frozen 28,762 rounded up
 
 [limits]
 ir_drop_pct = 3.0                    # static drop per rail
@@ -70,3 +70,9 @@ load_ff   = 5
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min    = 1000
+
+# Outline from 53% utilization at 1.25 to 1, fixed at RTL freeze
+# (die 183.816 x 146.88 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 27000
