@@ -90,9 +90,13 @@ foreach {unit orientation gap} $macro_row {
 }
 set row_bottom $y
 
-# East column from the north-east corner down, pins facing west
-set y $core_y1
+# East column from the north-east corner down, pins facing west. Each channel
+# unit's pair of tables stands apart from the next, so that their supply
+# current spreads over the grid of the north half.
+set pair_top $core_y1
+set pairs {}
 foreach unit $table_units {
+    set y $pair_top
     foreach table {log2 exp2} {
         set inst   [find_macro *$unit.u_${table}_table.u_ram]
         set master [$inst getMaster]
@@ -101,9 +105,11 @@ foreach unit $table_units {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
         set y      [expr {$y - $table_gap}]
     }
+    lappend pairs [list [expr {$y + $table_gap}] $pair_top]
+    set pair_top [expr {$pair_top - $table_pair_pitch}]
 }
 set column_west   $x
-set column_bottom [expr {$y + $table_gap}]
+set column_bottom [lindex $pairs end 0]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -115,10 +121,13 @@ check_macros
 # ----------------------------------------------------------------------------
 
 # Rows are cut around each macro by the keep-outs, which leave the pin edges
-# free for access vias and keep cells off the macro sides. The gaps inside the
-# table column are too short for taps, so the whole column is blocked.
+# free for access vias and keep cells off the macro sides. The gap inside a
+# table pair is too short for taps, so each pair is blocked whole.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
-create_blockage -region [list [expr {$column_west - $halo_x}] [expr {$column_bottom - $halo_y}] $core_x1 $core_y1]
+foreach pair $pairs {
+    lassign $pair bottom top
+    create_blockage -region [list [expr {$column_west - $halo_x}] [expr {$bottom - $halo_y}] $core_x1 [expr {min($top + $halo_y, $core_y1)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins

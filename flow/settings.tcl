@@ -82,9 +82,11 @@ set macro_row {
     u_vhist_odd   R0  10.044
 }
 
-# East table column from north to south, two tables a channel unit
+# East table column from north to south, two tables a channel unit, the pairs
+# 28.08 um apart so that the last ends in the north half
 set table_units      {u_chan_r u_chan_g u_chan_b}
 set table_gap        0.96
+set table_pair_pitch 28.08
 
 # Keep-outs in um, across the pin edge and along the macro
 set halo_x           1.08
@@ -115,7 +117,7 @@ set reserved_phase   2
 set supply_pin_layer M9
 set rail_width       0.018
 set rail_pitch       0.54
-set m5_strap         {0.12  0.072 5.376 0.240}
+set m5_strap         {0.12  0.072 2.688 0.240}
 set m6_strap         {0.288 0.096 5.4   0.513}
 set m8_strap         {1.6   1.1   5.4   2.1}
 set m9_strap         {1.6   1.1   5.4   2.0}
