@@ -26,6 +26,36 @@ port group          budget        note
 ``scan_*``          4 ns          scan shift at 100 MHz
 ==================  ============  ==============================================
 
+1.1 Scan enable
+---------------
+
+``scan_en`` is held at 0 in functional operation and at 1 for the whole of a
+scan shift, and each mode is signed off with it constant. Its changes are
+timed by the flow alone, which gives paths from ``scan_en`` ten cycles of the
+1.0 GHz clock for setup and keeps their hold check at the launching edge. The
+limits on a change are listed below. They count from the rising edge of
+``clk`` that launches the change, with times from the mean clock arrival as
+above.
+
+======================================  ====================================
+limit                                   value
+======================================  ====================================
+change at the pin                       0 to 500 ps after the launching edge
+next rising edge of ``clk``             10 ns (ten cycles) or more after it
+``scan_en`` settled before that edge    9.5 ns or more
+next change                             launched by that edge or a later one
+======================================  ====================================
+
+The first edge that takes the new value is thus ten cycles or more after the
+launching edge, and a change may follow the last edge that takes the old value
+at once. Note that a change has the 500 ps budget of the other south edge
+inputs, not the 4 ns of ``scan_in``. The 100 MHz shift clock meets the limits
+when ``scan_en`` changes within 500 ps after a rising edge. At 1.0 GHz the
+nine edges after a change are not timed, so ``clk`` must be slowed to the
+shift rate or stopped around every change. The scan flush
+(``make scan-flush``) fails when a rising edge of ``clk`` comes less than
+9.5 ns after a change of ``scan_en``.
+
 2 Start-up
 ==========
 

@@ -281,6 +281,7 @@ read_flow_constraints
 
 # The flow times scan_en as a port. It changes only with the 100 MHz shift
 # clock, so its setup check gets ten cycles, and hold stays at the same edge.
+# The scan flush asserts the limits of doc/integration.rst, section 1.1.
 set_multicycle_path -setup 10 -from [get_ports $scan_enable_port]
 set_multicycle_path -hold 9 -from [get_ports $scan_enable_port]
 estimate_parasitics -placement

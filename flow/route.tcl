@@ -13,6 +13,7 @@ file mkdir $report_dir
 
 # The flow times scan_en as a port. It changes only with the 100 MHz shift
 # clock, so its setup check gets ten cycles, and hold stays at the same edge.
+# The scan flush asserts the limits of doc/integration.rst, section 1.1.
 set_multicycle_path -setup 10 -from [get_ports $scan_enable_port]
 set_multicycle_path -hold 9 -from [get_ports $scan_enable_port]
 

@@ -46,6 +46,8 @@ made RVT                                             E7, E8, E9`` (E2 at -233.6 
 124 leaf clock buffers made BUFx2,     clock, TT     ``5 clock tree pins over 60.0 ps``
 on the clock tree database                           (63.9 ps at ``u_config.u_width_gate``)
 missing database                       clock         ``cannot read .../missing.odb``
+``scan_en`` 2 ns ahead of an edge      scan flush    ``scan_en changed 2.0 ns ahead of the rising
+                                                     clk edge at 30.0 ns, under 9.5 ns``
 =====================================  ============  ==============================================
 
 The leaf buffers were swapped on the clock tree database because a swap of a
@@ -54,3 +56,15 @@ the extraction then writes nets without connections. The clock report read
 that database with estimated parasitics. Swapping every clock buffer and gate
 to RVT on the routed database moved the worst slew at TT only from 52.6 to
 51.5 ps, which passed, as it should.
+
+The scan flush also checks the ``scan_en`` limits of doc/integration.rst,
+section 1.1, at every rising edge of ``clk``. Its bad input is a testbench
+switch, not a database. The run below raised ``scan_en`` 2 ns ahead of the
+first shift edge and exited 1 with the line in the table::
+
+    scripts/scan_flush.sh --scan-en-lead 2 build/pd/final/prase_ltm.odb
+
+A lead of 9 ns failed as well (9.0 ns, under 9.5 ns), while the default lead
+of 10 ns and a lead of 19 ns passed with 0 of 64 bits wrong on every chain.
+These runs used the final database in build/pd and tb/scan_flush_tb.sv as
+changed after commit d699cef.

@@ -6,6 +6,8 @@
 
 # The argument names the database, the final one by default. With --netlist
 # FILE ahead of it, that netlist is simulated against the database's chain map.
+# With --scan-en-lead NS, scan_en rises NS whole ns ahead of the first shift
+# edge instead of 10 ns, and a lead under 9.5 ns must fail the flush.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -15,11 +17,24 @@ fail() {
 }
 
 netlist=
-if [ "${1:-}" = "--netlist" ]; then
-  [ $# -ge 2 ] || fail "--netlist needs a file"
-  netlist=$(realpath -ms "$2")
-  shift 2
-fi
+plusargs=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist)
+      [ $# -ge 2 ] || fail "--netlist needs a file"
+      netlist=$(realpath -ms "$2")
+      shift 2
+      ;;
+    --scan-en-lead)
+      [[ ${2:-} =~ ^[0-9]+$ ]] || fail "--scan-en-lead needs whole ns"
+      plusargs+=(+scan_en_lead=$2)
+      shift 2
+      ;;
+    *)
+      break
+      ;;
+  esac
+done
 database=$(realpath -ms "${1:-$root/build/flow/final/prase_ltm.odb}")
 cd "$root"
 out=build/scan_flush
@@ -83,7 +98,7 @@ iverilog -g2012 -s scan_flush_tb -o "$out/scan_flush.vvp" tb/scan_flush_tb.sv "$
   tb/macros/fakeram7_64x28.sv "$netlist" > "$out/iverilog.log" 2>&1 \
   || { tail -20 "$out/iverilog.log"; fail "iverilog could not build, see $out/iverilog.log"; }
 
-vvp -n "$out/scan_flush.vvp" +chains="$out/scan_chains.hex" > "$out/sim.log" 2>&1
+vvp -n "$out/scan_flush.vvp" +chains="$out/scan_chains.hex" "${plusargs[@]}" > "$out/sim.log" 2>&1
 grep -v "^SCAN FLUSH" "$out/sim.log"
 echo "netlist $netlist, $((SECONDS - start)) s"
 

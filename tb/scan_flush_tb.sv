@@ -13,9 +13,14 @@ module scan_flush_tb;
   localparam integer MAX_CYCLES = MAX_LENGTH + MARGIN;
   localparam real    PERIOD     = 20.0;
 
+  // The flow gives paths from scan_en ten 1 ns cycles from the edge that
+  // launches a change, less 500 ps of input budget, so every rising clk edge
+  // must come at least 9.5 ns after scan_en last changed.
+  localparam real    SCAN_EN_SETTLE = 9.5;
+
   reg                clk           = 1'b0;
   reg                rst_n         = 1'b1;
-  reg                scan_en       = 1'b1;
+  reg                scan_en       = 1'b0;
   reg  [CHAINS-1:0]  scan_in       = {CHAINS{1'b0}};
   wire [CHAINS-1:0]  scan_out;
   reg  [35:0]        s_axis_tdata  = 36'd0;
@@ -71,10 +76,17 @@ module scan_flush_tb;
   reg  [31:0]           state;
   reg                   expected;
   reg  [1023:0]         map_file;
+  integer               scan_en_lead;
 
   initial begin
     if (!$value$plusargs("chains=%s", map_file))
       map_file = "build/scan_flush/scan_chains.hex";
+    if (!$value$plusargs("scan_en_lead=%d", scan_en_lead))
+      scan_en_lead = PERIOD / 2;
+    if (scan_en_lead < 1 || scan_en_lead >= PERIOD) begin
+      $display("SCAN FLUSH FAIL: scan_en lead of %0d ns, outside 1 to %0d ns", scan_en_lead, $rtoi(PERIOD) - 1);
+      $finish;
+    end
     for (chain = 0; chain < 2 * CHAINS; chain = chain + 1)
       chain_map[chain] = 16'hxxxx;
     $readmemh(map_file, chain_map);
@@ -108,6 +120,16 @@ module scan_flush_tb;
         pattern[chain][cycle] = state[31];
       end
     end
+
+    // ==========================================================================
+    // Entry into shift
+    // ==========================================================================
+
+    // One functional edge, then scan_en rises scan_en_lead ahead of the first
+    // shift edge, at the falling edge unless the lead is set
+    #(PERIOD / 2) clk = 1'b1;
+    scan_en <= #(PERIOD - scan_en_lead) 1'b1;
+    #(PERIOD / 2) clk = 1'b0;
 
     // ==========================================================================
     // Shift
@@ -156,6 +178,23 @@ module scan_flush_tb;
       $display("SCAN FLUSH PASS");
     $finish;
   end
+
+  // ==========================================================================
+  // scan_en protocol
+  // ==========================================================================
+
+  // A change at a rising edge is launched by it and counts for the next edge.
+  realtime scan_en_changed = 0.0;
+
+  always @(scan_en)
+    scan_en_changed = $realtime;
+
+  always @(posedge clk)
+    if ($realtime > scan_en_changed && $realtime - scan_en_changed < SCAN_EN_SETTLE) begin
+      $display("SCAN FLUSH FAIL: scan_en changed %.1f ns ahead of the rising clk edge at %.1f ns, under %.1f ns",
+               $realtime - scan_en_changed, $realtime, SCAN_EN_SETTLE);
+      $finish;
+    end
 
   // Watchdog
   initial begin
