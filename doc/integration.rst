@@ -162,18 +162,38 @@ at a pitch of 5.4 um per net (doc/plan.rst, section 7.6). M8 and M9 carry
 nothing else, so the SoC may route no signal on them across the block.
 
 The block's budget of 3% static drop per rail assumes that the SoC feeds the
-straps from its bump array at the points listed below, which the sign-off
-configuration uses as its sources. The measured drop is given in the README. Each point is one bump landing on a strap
-of its net, one of each rail every 43.2 um in x and y, and the rails are
-staggered by 21.6 um. A sparser feed raises the drop in the north-east
-corner, where the six table macros stand.
+straps from a regular bump array, with the requirements listed below. The
+sign-off configuration takes its sources from the same array
+(scripts/bump_sources.py), and the measured drop is given in the README.
 
-=====  ========================================  ==================================
-net    x of the bump centres (um)                y of the bump centres (um)
-=====  ========================================  ==================================
-VDD    7.4, 50.6, 93.8, 137.0, 180.2             6.96, 50.16, 93.36, 136.56
-VSS    26.3, 69.5, 112.7, 155.9                  25.86, 69.06, 112.26
-=====  ========================================  ==================================
+=====================================  ================================================
+requirement                            value
+=====================================  ================================================
+bump array                             checkerboard, rails alternating along every row
+                                       and column
+bump pitch                             30.55 um between neighbours (43.2 um between
+                                       bumps of one rail along a diagonal)
+bumps over the block                   12 of each rail, centred on the die as below
+bump pad                               15 um square or larger, joined to every M9
+                                       strap of its own rail that lies wholly under it
+=====================================  ================================================
+
+The array centred on the die places the bumps at the points listed below. A
+bump whose row and column numbers add up to an even number is ``VDD``, and any
+other is ``VSS``. The M9 straps of one rail are 5.4 um apart, so a 15 um pad
+covers two or three of them. Each covered strap is fed along the pad at five
+points 3 um apart.
+
+=======  ================================================
+axis     bump centres (um)
+=======  ================================================
+x        15.54, 46.09, 76.63, 107.18, 137.73, 168.28
+y        27.62, 58.17, 88.71, 119.26
+=======  ================================================
+
+An array of the same pitch at another offset gives each rail 12 or 13 bumps
+over the block, and a point feed on one strap a bump raises the drop. Both
+were analysed and are recorded in runs/ir_grid.rst.
 
 Coordinates are from the lower left corner of the die. The drop across the
 SoC's own grid and bumps comes on top of the block's and is not part of its

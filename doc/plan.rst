@@ -374,18 +374,27 @@ and its last beat not yet taken).
 -------------------
 
 Registers are copied only where a fanout calls for it, and each copy is listed
-below with the slack that called for it.
+below with the worst placed setup slack at SS of the paths that start at it.
 
-==========================================  ======  ==========================================
-register                                    copies  reason
-==========================================  ======  ==========================================
-exponent ``g`` (``u_weight``, E3)           3       one per channel, planned before synthesis:
-                                                    each bit drives 16 partial products of its
-                                                    channel's ``g x L`` multiplier at E4
-==========================================  ======  ==========================================
+=================================  ======  =========  ======================================
+register                           copies  slack      reason
+=================================  ======  =========  ======================================
+exponent ``g`` (``u_weight``, E3)  3       +207.3 ps  one per channel, planned before
+                                                      synthesis: each bit drives 16 partial
+                                                      products of its channel's ``g x L``
+                                                      multiplier at E4
+=================================  ======  =========  ======================================
 
-No other register was copied. At the trial placement the largest data net had
-108 loads, the worst setup slack was +24.3 ps at SS on paths that start at
+The slack did not call for the copies. With one ``g`` register for all three
+channels, each bit had up to 80 end loads and the worst path from ``g`` to
+the E4 multiplier had +157.9 ps at SS. Both figures come from ``make place``
+at commit d699cef, read with scripts/g_paths.tcl (runs/g_copies.rst). The
+copies stay, because the RTL is frozen and the single register gave no gain
+at placement.
+
+No other register was copied, and the routed block of runs/signoff.rst holds
+no register that the flow copied. At the trial placement the largest data net
+had 108 loads, the worst setup slack was +24.3 ps at SS on paths that start at
 ``m_axis_tready``, and no path was limited by fanout, so placement called for
 no copy.
 
@@ -507,25 +516,29 @@ All four span y = 60.72 to 144.72. The row is 120.03 um long, and the band
 from its east end to the table column (123.8 to 165.4 um, after keep-outs)
 holds the horizontal filter, the weighting stage and the channel units.
 
-The six table macros stand in a column flush with the east core edge, in the
-north half, with their pins facing west towards the channel logic. The column
-is listed below from the north. Each table is 14.63 by 6.0 um, at x = 166.486
-to 181.116, and the tables stand 0.96 um (20 M4 tracks) apart.
+The six table macros stand flush with the east core edge, in the north half,
+with their pins facing west towards the channel logic. They are listed below
+from the north. Each table is 14.63 by 6.0 um, at x = 166.486 to 181.116. The
+two tables of a channel unit stand 0.96 um (20 M4 tracks) apart, and the pairs
+start 28.08 um apart, which leaves 15.12 um of rows between them.
 
 ===================================  ======  ====================
 instance                             orient  y
 ===================================  ======  ====================
 ``u_chan_r.u_log2_table.u_ram``      R0      138.72 to 144.72
 ``u_chan_r.u_exp2_table.u_ram``      R0      131.76 to 137.76
-``u_chan_g.u_log2_table.u_ram``      R0      124.80 to 130.80
-``u_chan_g.u_exp2_table.u_ram``      R0      117.84 to 123.84
-``u_chan_b.u_log2_table.u_ram``      R0      110.88 to 116.88
-``u_chan_b.u_exp2_table.u_ram``      R0      103.92 to 109.92
+``u_chan_g.u_log2_table.u_ram``      R0      110.64 to 116.64
+``u_chan_g.u_exp2_table.u_ram``      R0      103.68 to 109.68
+``u_chan_b.u_log2_table.u_ram``      R0      82.56 to 88.56
+``u_chan_b.u_exp2_table.u_ram``      R0      75.60 to 81.60
 ===================================  ======  ====================
 
-The lowest table ends 30.5 um above the core's mid-height (73.44 um), and the
-band below it on the east edge is left to the output FIFO and the ``m_axis_``
-registers.
+The six tables draw about 19 mW at full rate (section 7.6). In a column of
+45 um they set the static drop of the block, so the pairs are spread over the
+north half of the east edge, over 69 um in place of 45 um, with rows and
+grid stacks between the pairs. The lowest table ends 2.16 um above the core's mid-height
+(73.44 um), and the band below it on the east edge is left to the output FIFO
+and the ``m_axis_`` registers.
 
 7.3 Keep-outs
 -------------
@@ -534,8 +547,8 @@ Rows are cut 1.08 um (20 sites) from each macro edge in x and 0.54 um (2 rows)
 in y. The keep-out in x leaves the pin edges free for the access vias to the
 M4 pins, and leaves 7.884 um of each 10.044 um channel to logic, room for the
 read registers, the write-back multiplexers and the hold buffers that the
-macro inputs will need. The gaps between the tables are too short for a row
-with taps, so the whole column with its keep-out is a placement blockage.
+macro inputs will need. The gap inside a table pair is too short for a row
+with taps, so each pair with its keep-out is a placement blockage.
 
 7.4 Pins
 --------
@@ -548,7 +561,7 @@ south edge.
 ports                                      edge    layer  range along the edge
 =========================================  ======  =====  ===========================
 ``s_axis_*``                               west    M4     y = 2.16 to 60.18
-``m_axis_*``                               east    M4     y = 2.16 to 103.38
+``m_axis_*``                               east    M4     y = 2.16 to 75.06
 ``clk``                                    south   M5     x = 91.908
 ``scan_in[i]``, ``scan_out[i]``            south   M5     x = 13.851 + 22.302 i, -1 and +1
 ``rst_n``, ``scan_en``, ``status_*``       south   M5     free slots
@@ -582,7 +595,7 @@ layer  use                         width    spacing  pitch    offset
 =====  ==========================  =======  =======  =======  ======
 M1     rails on the cell rows      0.018    --       0.54     0
 M2     rails on the cell rows      0.018    --       0.54     0
-M5     vertical straps             0.12     0.072    5.376    0.240
+M5     vertical straps             0.12     0.072    2.688    0.240
 M6     horizontal straps           0.288    0.096    5.4      0.513
 M8     horizontal straps           1.6      1.1      5.4      2.1
 M9     vertical straps, pins       1.6      1.1      5.4      2.0
@@ -599,7 +612,7 @@ full 1.6 um of an M8 strap gives an M6 pad taller than the deck's 640 nm
 
 The M7 pads of the stacks are one track wide (0.032 um). A VDD and VSS strap
 pair is 0.192 um from centre to centre, which is one reservation period, and
-the M5 pitch is 28 periods, so every strap centre has the same offset from
+the M5 pitch is 14 periods, so every strap centre has the same offset from
 the reserved tracks. The strap centres lie on M5 tracks 0.108 um past a
 reserved track, which leaves each pad 0.076 um and 0.052 um from the two
 reserved obstructions beside it, against the minimum spacing of 0.032 um.
@@ -613,12 +626,15 @@ them with at least 0.17 um to spare, and the M8 pitch is one M6 period. M8
 and M9 each use 3.2 um of every 5.4 um, which is as dense as the deck's 1 um
 spacing between long M8 or M9 edges allows at this width.
 
-The SoC feeds the M9 straps through its bumps, one of each rail every 43.2 um
-in x and y, the rails staggered by 21.6 um (doc/integration.rst, section 5).
-The sign-off analysis takes exactly those points as its sources. The grid was
-made dense on M8 and M9 because the drop is set by the lateral path from the
-bumps to the table macros in the north-east corner, whose timing views give
-2.7 mW each on top of the 0.4 mW of the IR estimate (runs/ir_grid.rst).
+The SoC feeds the M9 straps through 15 um bump pads in a checkerboard of
+30.55 um pitch, 12 of each rail over the block (doc/integration.rst, section
+5). The sign-off analysis takes the points where each pad covers a strap of
+its rail as its sources. The grid was made dense on M8 and M9, and on M5 at
+half the first pitch, because the drop is set by the path from the bumps to
+the table macros, whose timing views give 2.7 mW each on top of the 0.4 mW of
+the IR estimate. The M5 straps also carry the current of those macros from
+their M4 pins to the stacks, and at 2.688 um five or six straps of each rail
+cross every table (runs/ir_grid.rst).
 
 7.7 Taps and scan chains
 ------------------------

@@ -118,3 +118,51 @@ to M5 for every run between sinks. Most clock wire still lies on M2 to M4,
 where the detailed router takes the pin access of the leaf nets. The trial
 was therefore not taken into the flow. The M5 pitch alone is the next change
 to route, and VSS needs more besides.
+
+Floorplan, grid and feed
+========================
+
+The third change attacks the drop where it arises. The six tables drew about
+19 mW in a column of 45 um, and the feed model gave VDD 20 bumps and VSS 12
+over the block. Three changes were made together at commit 037b75b:
+
+- The table pairs of the three channel units now start 28.08 um apart down the
+  east edge, so that the column spans 69 um of the north half, with rows and
+  grid stacks between the pairs (doc/plan.rst, section 7.2).
+- The M5 straps stand at half their pitch (2.688 um), as in the routed trial.
+- The feed is a checkerboard of 15 um bump pads at a pitch of 30.55 um,
+  centred on the die, 12 bumps a rail. A checkerboard alternates the rails
+  along every row and column, so any outline gets nearly the same count of
+  each. Each pad feeds every strap of its rail that lies wholly under it, at
+  five points 3 um apart, since a point on one 1.6 um strap overstates the
+  spread through M9 (0.4 ohm a square). The requirement on the SoC is stated
+  in doc/integration.rst, section 5.
+
+The variants were ranked with the analysis outside the flow, on the routed
+database of commit 7b6fbd7 with its grid rebuilt, and on the database of a
+placement trial of the new floorplan. Both used the instance powers of the
+first sign-off run. The trial ran the flow to placement with the settings of
+commit 037b75b. Its worst setup slack there was +76.7 ps at SS with the
+``scan_en`` exception of the later stages applied, against +109.9 ps for the
+placement of commit 7b6fbd7.
+
+==============  ========  ===========================================  ======  ======
+tables          M5 pitch  feed                                         VDD     VSS
+==============  ========  ===========================================  ======  ======
+column          5.376     20 and 12 points                             2.65%   3.70%
+column          2.688     20 and 12 points                             2.10%   3.10%
+column          2.688     checkerboard, one point a bump               2.61%   3.39%
+column          2.688     checkerboard, 15 um pads, 3 points a strap   1.50%   2.59%
+pairs apart     2.688     20 and 12 points                             1.70%   2.46%
+pairs apart     2.688     checkerboard, one point a bump               2.22%   2.65%
+pairs apart     2.688     checkerboard, 15 um pads, 3 points a strap   1.41%   2.01%
+pairs apart     2.688     as committed, 5 points a strap               1.41%   2.06%
+pairs apart     2.688     same array, a bump at the die centre         1.78%   2.12%
+==============  ========  ===========================================  ======  ======
+
+Sign-off reads about 1.14 times these figures, which puts the committed set
+at about 1.6% and 2.3%. Spreading the pairs takes 0.6 points off VSS on its
+own, and the pads about as much again. The checkerboard of one point a bump
+is worse than the old feed on both rails, because VDD loses eight bumps and
+the nearest VSS bump to the tables is farther away. The last row shows that
+an array at another offset over the block stays well within the limit.
