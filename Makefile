@@ -124,6 +124,7 @@ clock-report: $(call db,final)
 	            2>&1 | tee $(REPORT_DIR)/clock_$${mode}_$$corner.log || status=1; \
 	    done; \
 	done; \
+	scripts/clock_layers.py $(FLOW_DIR)/final/prase_ltm.def $(REPORT_DIR)/clock_layers.txt || status=1; \
 	exit $$status
 
 stage-slack: $(call db,final)

@@ -48,6 +48,8 @@ on the clock tree database                           (63.9 ps at ``u_config.u_wi
 missing database                       clock         ``cannot read .../missing.odb``
 ``scan_en`` 2 ns ahead of an edge      scan flush    ``scan_en changed 2.0 ns ahead of the rising
                                                      clk edge at 30.0 ns, under 9.5 ns``
+final DEF without ``USE CLOCK``        clock layers  ``no routed net marked USE CLOCK``
+final DEF cut at 2 MB                  clock layers  ``no UNITS or NETS section``
 =====================================  ============  ==============================================
 
 The leaf buffers were swapped on the clock tree database because a swap of a
@@ -68,3 +70,9 @@ A lead of 9 ns failed as well (9.0 ns, under 9.5 ns), while the default lead
 of 10 ns and a lead of 19 ns passed with 0 of 64 bits wrong on every chain.
 These runs used the final database in build/pd and tb/scan_flush_tb.sv as
 changed after commit d699cef.
+
+The clock wire split by layer (scripts/clock_layers.py, run by ``make
+clock-report``) read 17,971.9 um of clock wire on the final DEF in build/pd,
+3,235.2 um of it on M5 and above, the figures of runs/signoff.rst. Its two bad
+inputs were that DEF with every ``USE CLOCK`` line removed and its first 2 MB
+alone, and both exited 1 with the lines in the table.
