@@ -172,6 +172,26 @@ views: $(call db,final)
 	done; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# Integration tables
+# ----------------------------------------------------------------------------
+
+.PHONY: integration-tables
+
+SIGNOFF_DIR ?= build/signoff/full
+TABLES_ENV   = TABLES_DB=$(call db,final) TABLES_VIEWS=$(VIEW_DIR)
+
+# Each corner is timed in a run of its own, as for the Liberty models, and a
+# last run writes the tables. Power and drop come from the sign-off run, which
+# must have read the same database.
+integration-tables: views
+	for corner in ss tt ff; do \
+	    CORNER=$$corner $(TABLES_ENV) $(OPENROAD) scripts/integration_tables.tcl \
+	        2>&1 | tee $(VIEW_DIR)/integration_$$corner.log; \
+	done
+	$(TABLES_ENV) TABLES_SIGNOFF=$(SIGNOFF_DIR) TABLES_OUT=doc/integration_tables.rst \
+	    $(OPENROAD) scripts/integration_tables.tcl 2>&1 | tee $(VIEW_DIR)/integration_tables.log
+
 # ============================================================================
 # Verification
 # ============================================================================

@@ -13,8 +13,7 @@ ports.
 
 The budgets that the block was closed against are listed below. They count
 from the mean clock arrival at the block's registers, so the SoC clock tree
-must deliver ``clk`` to the block with the insertion delay that its timing
-views state.
+must deliver ``clk`` to the block with the insertion delay of section 1.3.
 
 ==================  ============  ==============================================
 port group          budget        note
@@ -56,15 +55,55 @@ shift rate or stopped around every change. The scan flush
 (``make scan-flush``) fails when a rising edge of ``clk`` comes less than
 9.5 ns after a change of ``scan_en``.
 
+1.2 Pins
+--------
+
+Signal pins are listed below by edge, from the die's lower left corner.
+Neighbouring pins of one bus on one edge share a row, and the centres are
+those of the first and last pin of the row.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+1.3 Clock
+---------
+
+``clk`` is a rising-edge clock. The insertion delay from the pin to the
+block's clock pins at each corner is listed below. The paths are the rise
+values of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+timing models, and the latency to balance is the mean arrival at the block's
+registers, which is the reference of every port budget. The SoC clock tree
+must deliver ``clk`` to the pin that much ahead of its own registers. All
+three count from the pin with an ideal edge, without the driving cell that the
+block's SDC puts on ``clk``.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock
+   :end-before: .. end clock
+
+1.4 Scan chains
+---------------
+
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` as listed below. The
+first flop takes ``scan_in[i]``, and the last drives ``scan_out[i]``. Every
+scan flop (SDFHx1) has only an inverting output, so a chain inverts the shifted
+data once per flop. The chains are traced on the final database through the
+buffers and inverters that the flow added.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
 2 Start-up
 ==========
 
-After power-up the SoC must hold ``rst_n`` low for at least two cycles, then
-load the six tables and the registers with configuration packets before the
-first start of frame. The tables keep their contents through later resets,
-so a reset needs only the registers to be written again. The standard table
-contents are given in section 2.7 of doc/plan.rst. A typical start-up packet
-sequence is:
+After power-up the SoC must hold ``rst_n`` low for at least two cycles
+(section 2.1), then load the six tables and the registers with configuration
+packets before the first start of frame. The tables keep their contents
+through later resets, so a reset needs only the registers to be written
+again. The standard table contents are given in section 2.7 of doc/plan.rst.
+A typical start-up packet sequence is:
 
 1. Target 7, start address 0, 64 words: the log2 table of every channel.
 2. Target 8, start address 0, 64 words: the exp2 table of every channel.
@@ -76,6 +115,32 @@ sequence is:
 The block takes a packet only while it is drained, so packets sent between
 frames wait for the previous frame's flush and for the sink to take its last
 pixel. ``status_idle`` shows when that has happened.
+
+2.1 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is registered once at the top of
+the block (rtl/prase_ltm.sv) and once more in every unit, and the unit stage
+clears the control registers. The figures below are read from the RTL. Edge
+``a`` is the first rising edge of ``clk`` that samples ``rst_n`` low, and edge
+``b`` the first that samples it high again.
+
+=======================================  =========================================
+item                                     value
+=======================================  =========================================
+minimum assertion                        two cycles (sampled low at two
+                                         consecutive rising edges)
+``s_axis_tready``, ``m_axis_tvalid``     low from edge ``a + 1``
+control registers                        cleared at edge ``a + 2``
+first beat accepted                      in cycle ``b + 2`` or later
+tables                                   kept
+=======================================  =========================================
+
+``m_axis_tvalid`` clears from the first stage but reloads from the output FIFO,
+which the unit stage clears one edge later. A reset sampled low at one edge
+alone lets ``m_axis_tvalid`` reload at edge ``a + 2`` from the FIFO state
+before the reset, so a stale beat may be offered. Two cycles clear the FIFO
+before the reload. A one-cycle reset has not been simulated.
 
 3 Throughput
 ============
@@ -95,42 +160,90 @@ OpenROAD once for the abstract and both constraint sets and once per corner
 for the timing models, copies the final netlist, SPEF and GDS, and fails if
 any file is missing or empty. ``make signoff`` runs it after the sign-off run.
 
-The files are listed below.
+The files are listed below with the step that makes each of them.
 
-========================  =================================================  ======
-file                      contents                                           corner
-========================  =================================================  ======
-``prase_ltm.lef``         abstract with size, pins and obstructions          all
-``prase_ltm_func.sdc``    functional constraints, 1.0 GHz                    all
-``prase_ltm_shift.sdc``   scan shift constraints, 100 MHz                    all
-``prase_ltm_ss.lib``      timing model                                       SS
-``prase_ltm_tt.lib``      timing model                                       TT
-``prase_ltm_ff.lib``      timing model                                       FF
-``prase_ltm.v``           final netlist without taps and fill                all
-``prase_ltm.spef``        extracted parasitics, one rule set                 all
-``prase_ltm.gds``         layout                                             all
-========================  =================================================  ======
+========================  ==============================================  ==========================================  ======
+file                      contents                                        made by                                     corner
+========================  ==============================================  ==========================================  ======
+``prase_ltm.lef``         abstract with size, pins and obstructions       ``write_abstract_lef``, M7 opened at the    all
+                                                                          reserved tracks (flow/views.tcl)
+``prase_ltm_func.sdc``    functional constraints, 1.0 GHz                 ``write_sdc`` (flow/views.tcl)              all
+``prase_ltm_shift.sdc``   scan shift constraints, 100 MHz                 ``write_sdc`` (flow/views.tcl)              all
+``prase_ltm_ss.lib``      timing model                                    ``write_timing_model`` (flow/views.tcl)     SS
+``prase_ltm_tt.lib``      timing model                                    ``write_timing_model`` (flow/views.tcl)     TT
+``prase_ltm_ff.lib``      timing model                                    ``write_timing_model`` (flow/views.tcl)     FF
+``prase_ltm.v``           final netlist without taps and fill             ``write_verilog`` (flow/eco.tcl)            all
+``prase_ltm.spef``        parasitics of one extraction, which serves      ``extract_parasitics`` (flow/eco.tcl)       all
+                          every corner (the kit's rules have one process
+                          corner)
+``prase_ltm.gds``         layout                                          KLayout from the final DEF (flow/gds.py)    all
+========================  ==============================================  ==========================================  ======
+
+The kit's extraction rules (rcx_patterns.rules) hold one process corner. On
+the routed block of runs/signoff.rst the sign-off run's parasitics/SS.spef,
+TT.spef and FF.spef were byte-identical (``cmp``), and they differed from the
+final stage's SPEF in the header date alone.
+
+The tables of sections 1.2 to 1.4, 4.2 and 4.5 are written into
+doc/integration_tables.rst by ``make integration-tables``, which runs
+``make views`` first. Its script (scripts/integration_tables.tcl) times each
+corner in a run of its own and then reads the final database, the abstract,
+the timing models and the sign-off run in ``build/signoff/full``
+(``SIGNOFF_DIR``). It fails if the sign-off run read another database, if a
+chain does not reach its ``scan_in`` pin or if the abstract leaves anything
+but evenly spaced single tracks open on M7. The file names the database,
+the sign-off run and the commit that it was made from.
 
 4.1 Abstract
 ------------
 
-The abstract is written by ``write_abstract_lef -bloat_occupied_layers``.
-Every occupied layer from M1 to M9 is one obstruction over the whole block, so
-the SoC routes nothing across it. The supplies ``VDD`` and ``VSS`` are pins on
-the M9 straps alone, since the M8 straps are internal to the grid. Signal pins
-are on M4 at the west and east edges and on M5 at the south edge. The ``clk``
-and scan pins reach 0.1 um below the south edge, while the obstructions are
-cut back to the die. The run checks the size against the die and the pins
-against the ports of the database.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which makes every occupied layer from M1 to M9 one obstruction over the whole
+block. The run then replaces the M7 obstruction by strips between the reserved
+tracks (section 4.2). Each strip ends one M7 minimum spacing plus half a track
+width (0.048 um) from the centre of a reserved track, so that a minimum-width
+SoC wire on the track keeps its spacing to the strips. The block's own M7
+wires, via landings and supply pads lie on the other tracks, inside the
+strips.
 
-4.2 Constraints
+The supplies ``VDD`` and ``VSS`` are pins on the M9 straps alone, since the M8
+straps are internal to the grid. Signal pins are on M4 at the west and east
+edges and on M5 at the south edge. The ``clk`` and scan pins reach 0.1 um
+below the south edge, while the obstructions are cut back to the die.
+
+The run checks the size against the die and the pins against the ports of the
+database. It fails if an M7 obstruction of the abstract covers a reserved
+track or its spacing on either side, or if an M7 shape of the block's own
+routing (signal wires, the M7 parts of vias and the supply pads) lies outside
+the M7 obstructions. The check was seen to fail on both, with the whole-block
+obstruction kept and with none (runs/own_checks.rst).
+
+4.2 Routing over the block
+--------------------------
+
+Every third M7 track is reserved for the SoC's buses over the block, as listed
+below. The figures are read back from the gaps between the abstract's M7
+strips and held against the track grid of the database.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin reserved_tracks
+   :end-before: .. end reserved_tracks
+
+The SoC may route over the block on those tracks alone. The layers and the
+block's own routing on them are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin crossing
+   :end-before: .. end crossing
+
+4.3 Constraints
 ---------------
 
 Each mode's SDC is read against the final database and written back by
 ``write_sdc``. Every port budget then names, as its reference pin, the
 register nearest the mean clock arrival, and the clock is propagated.
 
-4.3 Timing models
+4.4 Timing models
 -----------------
 
 Each Liberty file is written by ``write_timing_model`` in its own OpenROAD run,
@@ -143,15 +256,26 @@ holds:
 - clock-to-output arcs from ``clk``, as tables over the output load,
 - setup and hold of every input to ``clk``, as single values,
 - minimum and maximum clock tree path arcs, which give the insertion delay that
-  the SoC clock tree must balance,
+  the SoC clock tree must balance (section 1.3),
 - ``VDD`` and ``VSS`` as supply pins at the corner's voltage.
 
 Note that a model carries no on-chip variation derate, and that its
 clock-to-output delay is the late arrival, which also serves the SoC's hold
-check. The macros have a typical view only, which serves every corner.
-``m_axis_tuser[1]`` is a constant and has no arc. The run checks that the
-pins match the ports of the database, that every kind of arc is present and
-that the file reads back.
+check. ``m_axis_tuser[1]`` is a constant and has no arc. The run checks that
+the pins match the ports of the database, that every kind of arc is present
+and that the file reads back.
+
+4.5 Estimates
+-------------
+
+The macros have a typical view only, which serves every corner with a 10%
+derate. The figures that rest on it are listed below and are estimates. The
+macro paths are timed on the final database as signed off, and the power and
+drop are those of the sign-off run.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin estimates
+   :end-before: .. end estimates
 
 5 Supplies
 ==========

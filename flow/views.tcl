@@ -76,7 +76,8 @@ if {$corner eq ""} {
     # ------------------------------------------------------------------------
 
     # Every occupied layer, M1 to M9, becomes one obstruction over the whole
-    # block. The SoC routes nothing over it and meets the supplies on M9.
+    # block, and M7 is then opened at the reserved tracks. The SoC routes
+    # nothing else over the block and meets the supplies on M9.
     set lef $view_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
@@ -100,6 +101,69 @@ if {$corner eq ""} {
     }
     write_text $lef [join $lines \n]
 
+    # ------------------------------------------------------------------------
+    # Reserved M7 tracks
+    # ------------------------------------------------------------------------
+
+    # The M7 obstruction is cut into strips between the reserved tracks. Each
+    # strip ends one minimum spacing plus half a track width from a reserved
+    # centre, so that a minimum-width SoC wire on the track is legal against
+    # it. VIEWS_M7_OBS=block keeps the single obstruction and none drops it.
+    # Both are bad inputs for the check below and are never handed off.
+    set m7_mode [expr {[info exists ::env(VIEWS_M7_OBS)] ? $::env(VIEWS_M7_OBS) : "strips"}]
+    if {$m7_mode ni {strips block none}} {
+        error "views: VIEWS_M7_OBS is $m7_mode, not strips, block or none"
+    }
+    set m7       [[ord::get_db_tech] findLayer $reserved_layer]
+    set grid     [$block findTrackGrid $m7]
+    set tracks   [expr {$grid eq "NULL" ? {} : [$grid getGridX]}]
+    set reach    [expr {[$m7 getSpacing] + [$m7 getWidth] / 2}]
+    set reserved {}
+    for {set k $reserved_phase} {$k < [llength $tracks]} {incr k $reserved_period} {
+        lappend reserved [lindex $tracks $k]
+    }
+    if {![llength $reserved]} {
+        error "views: the database has no $reserved_layer tracks to reserve"
+    }
+
+    set strips {}
+    set x [$die xMin]
+    foreach centre $reserved {
+        if {$centre - $reach > $x} {
+            lappend strips [list $x [expr {$centre - $reach}]]
+        }
+        set x [expr {$centre + $reach}]
+    }
+    if {$x < [$die xMax]} {
+        lappend strips [list $x [$die xMax]]
+    }
+
+    set lines {}
+    set obs_layer ""
+    foreach line [split [read_text $lef] \n] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obs_layer "-"
+        } elseif {$obs_layer ne "" && [regexp {^\s*END\s*$} $line]} {
+            set obs_layer ""
+        } elseif {$obs_layer ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> obs_layer]} {
+            if {$obs_layer eq $reserved_layer && $m7_mode ne "block"} {
+                if {$m7_mode eq "strips"} {
+                    lappend lines $line
+                    foreach strip $strips {
+                        lassign $strip x0 x1
+                        lappend lines [format "     RECT  %.10g %.10g %.10g %.10g ;" [expr {$x0 / double($units)}] \
+                            $die_y0 [expr {$x1 / double($units)}] $die_y1]
+                    }
+                }
+                continue
+            }
+        } elseif {$obs_layer eq $reserved_layer && $m7_mode ne "block" && [regexp {^\s*RECT\s} $line]} {
+            continue
+        }
+        lappend lines $line
+    }
+    write_text $lef [join $lines \n]
+
     # Size and pins held against the database
     set text [read_text $lef]
     if {![regexp -line {^\s*SIZE (\S+) BY (\S+) ;} $text -> width height]
@@ -117,6 +181,120 @@ if {$corner eq ""} {
         }
     }
     puts "views: $lef, $width by $height um, [llength $lef_pins] pins"
+
+    # M7 obstructions of the abstract, in database units
+    set obs {}
+    set obs_layer ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obs_layer "-"
+        } elseif {$obs_layer ne "" && [regexp {^\s*END\s*$} $line]} {
+            set obs_layer ""
+        } elseif {$obs_layer ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> obs_layer]} {
+            continue
+        } elseif {$obs_layer eq $reserved_layer && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            lappend obs [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+        }
+    }
+    set obs    [lsort -integer -index 0 $obs]
+    set starts [lmap rect $obs {lindex $rect 0}]
+
+    # Every reserved track and its spacing on either side stay open
+    set covered {}
+    foreach centre $reserved {
+        foreach rect $obs {
+            lassign $rect x0 y0 x1 y1
+            if {$x0 < $centre + $reach && $x1 > $centre - $reach && $y0 < [$die yMax] && $y1 > [$die yMin]} {
+                lappend covered $centre
+                break
+            }
+        }
+    }
+
+    # M7 shapes of the block's own wires, vias and supply stacks
+    proc m7_parts {via x y} {
+        global m7 via_parts
+        if {![info exists via_parts($via)]} {
+            set via_parts($via) {}
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq $m7} {
+                    lappend via_parts($via) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        return [lmap box $via_parts($via) {
+            lassign $box x0 y0 x1 y1
+            list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        }]
+    }
+
+    set shapes {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set paths [odb::dbWirePathItr]
+            set path  [odb::dbWirePath]
+            set item  [odb::dbWirePathShape]
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $item]} {
+                    set shape [$item cget -shape]
+                    if {[$shape isVia]} {
+                        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                        lappend shapes {*}[m7_parts $via {*}[$shape getViaXY]]
+                    } elseif {[$shape getTechLayer] eq $m7} {
+                        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    lappend shapes {*}[m7_parts $via {*}[$box getViaXY]]
+                } elseif {[$box getTechLayer] eq $m7} {
+                    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    # Every such shape lies inside one M7 obstruction
+    set outside {}
+    foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        set nearest [lsearch -sorted -integer -bisect $starts $sx0]
+        set inside 0
+        foreach rect [concat [list [lindex $obs $nearest]] $obs] {
+            if {$rect eq ""} continue
+            lassign $rect x0 y0 x1 y1
+            if {$x0 <= $sx0 && $sx1 <= $x1 && $y0 <= $sy0 && $sy1 <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend outside $shape
+        }
+    }
+
+    puts "views: $reserved_layer of $lef is open at [expr {[llength $reserved] - [llength $covered]}] of\
+        [llength $reserved] reserved tracks ([llength $tracks] in all), [llength $obs] obstruction rectangles"
+    puts "views: [expr {[llength $shapes] - [llength $outside]}] of [llength $shapes] block shapes on\
+        $reserved_layer lie inside them"
+    if {![llength $shapes]} {
+        error "views: the database has no $reserved_layer shapes to hold against $lef"
+    }
+    if {[llength $covered]} {
+        error "views: $lef covers [llength $covered] reserved $reserved_layer tracks or their spacing,\
+            first at x = [format %.3f [expr {[lindex $covered 0] / double($units)}]] um"
+    }
+    if {[llength $outside]} {
+        lassign [lindex $outside 0] x0 y0
+        error "views: [llength $outside] block shapes on $reserved_layer lie outside the obstructions of $lef,\
+            first at ([format %.3f [expr {$x0 / double($units)}]], [format %.3f [expr {$y0 / double($units)}]]) um"
+    }
 
     # ------------------------------------------------------------------------
     # Constraints by mode

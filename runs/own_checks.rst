@@ -50,6 +50,14 @@ missing database                       clock         ``cannot read .../missing.o
                                                      clk edge at 30.0 ns, under 9.5 ns``
 final DEF without ``USE CLOCK``        clock layers  ``no routed net marked USE CLOCK``
 final DEF cut at 2 MB                  clock layers  ``no UNITS or NETS section``
+``VIEWS_M7_OBS=block``, one M7         views         ``.../prase_ltm.lef covers 957 reserved M7``
+obstruction over the block                           ``tracks or their spacing, first at x = 0.144 um``
+``VIEWS_M7_OBS=none``, no M7           views         ``4223 block shapes on M7 lie outside the``
+obstruction                                          ``obstructions of .../prase_ltm.lef, first at``
+                                                     ``(100.032, 104.128) um``
+sign-off run of another database       tables        ``.../signoff/pre/report.json is not of``
+                                                     ``build/flow/final/prase_ltm.odb (sha256``
+                                                     ``2f74895cd10d)``
 =====================================  ============  ==============================================
 
 The leaf buffers were swapped on the clock tree database because a swap of a
@@ -76,3 +84,18 @@ clock-report``) read 17,971.9 um of clock wire on the final DEF in build/pd,
 3,235.2 um of it on M5 and above, the figures of runs/signoff.rst. Its two bad
 inputs were that DEF with every ``USE CLOCK`` line removed and its first 2 MB
 alone, and both exited 1 with the lines in the table.
+
+The abstract check of ``make views`` (doc/integration.rst, section 4.1) ran
+on the final database and SPEF of build/pd, with flow/views.tcl as changed
+after commit cd26f34. It passed with M7 open at 957 of 957 reserved tracks and
+4,223 of 4,223 M7 shapes of the block inside the 958 strips of the abstract.
+Its bad inputs are a switch of the run, which keeps the single M7 obstruction
+(``block``) or drops it (``none``). Each run below exited 1 with the line in
+the table, where ``DIR/final`` holds that database::
+
+    VIEWS_M7_OBS=block FLOW_DIR=DIR openroad -exit flow/views.tcl
+    VIEWS_M7_OBS=none FLOW_DIR=DIR openroad -exit flow/views.tcl
+
+The table generator of ``make integration-tables`` exited 1 with the last line
+in the table when it was given the sign-off run build/signoff/pre, which read
+another database, in place of build/signoff/full.
