@@ -246,3 +246,14 @@ signoff: $(call db,final)
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Mutant proofs
+# ============================================================================
+
+.PHONY: formal
+
+# Bounded equivalence of the surviving mutants. A full run takes about half
+# an hour and 6 GB, so it stays out of CI.
+formal:
+	tests/formal/run.sh build/formal

@@ -86,25 +86,36 @@ together.
 2 Mutants
 =========
 
-The sign-off run build/signoff_fn2 (``--only
-lock,design,bench,mutants,coverage``) gave the results below.
+The sign-off run build/signoff_mut (``signoff run signoff/prase_ltm.toml
+--only lock,design,bench,mutants,coverage --out build/signoff_mut -j 2`` at
+commit d699cef) gave the results below. The lock check had no lock file to
+compare against.
 
-===========  ========  ========  =======================================
+===========  ========  ========  ============================================
 draw         caught    bar       other
-===========  ========  ========  =======================================
-all          28 of 30  26        1 proved equivalent, 2 set aside
+===========  ========  ========  ============================================
+all          28 of 30  26        mutant 6 proved equivalent, 9 and 25 set aside
 control      18 of 20  14        none
-===========  ========  ========  =======================================
+===========  ========  ========  ============================================
 
-The run was made before the egress rewrite of commit 90f27fc. The same
-check on the frozen RTL (``make function`` at 90f27fc) caught 28 of 30 and 18
-of 20 again, and gave 100 % of lines and branches. Its survivors are the same
-four faults, numbered 10, 20, 104 and 105 in that draw.
+The survivors are mutants 10, 20, 104 and 105. They are the faults that
+build/signoff_fn2 numbered 10, 20, 105 and 106, before the egress rewrite
+of commit 90f27fc changed the control draw.
 
-The four survivors cannot be seen at the ports in a zero-delay simulation.
-The reasons are given below.
+Two more mutants of this draw survived before the fullscale frames of
+section 3 were added. Mutant 1 is a bit of the horizontal adder tree in the
+products of ``hc10`` (bits 4 to 6), which the Gaussian coefficients never
+set. Mutant 21 sets the blank mantissa of the green channel to 1, which
+shows only when the E9 shift ``n + 2`` wraps to 0 (``n`` = 14, 30 or 46) on a
+dark green value. The fullscale run catches both.
 
-.. list-table:: Survivors of build/signoff_fn2
+No testbench case can catch the four survivors, because each one leaves the
+block's ports unchanged in a zero-delay simulation of any traffic that the
+ingress can produce. The test of each is a bounded equivalence proof of the
+mutated unit against the original, listed below. Every proof passes, so
+all four are equivalent mutants within the bounds of section 2.1.
+
+.. list-table:: Survivors of build/signoff_mut
    :header-rows: 1
    :widths: 8 30 62
 
@@ -114,45 +125,110 @@ The reasons are given below.
    * - 10
      - clock of ``u_vfilter/u_vhist_odd`` inverted
      - Every macro input comes from a register, so the inverted clock moves
-       each access half a cycle earlier and nothing else. The read word of a
-       slot is used by its write-back in the next cycle and registered at the
-       edge after that. Because consecutive slots alternate parity, the only
-       access in between is the write-back, which returns the old word of the
-       same address, that is the word already read. The fault is a half-cycle
-       timing path, which static timing analysis checks and simulation
-       cannot.
+       each access half a cycle earlier and nothing else. The word that
+       F2 takes is then that of the write-back, which returns the old word
+       of the same address, and consecutive slots alternate parity. In
+       silicon the fault is a pair of half-cycle paths, which static timing
+       analysis of a netlist holding it would check.
    * - 20
      - ``sum_arriving`` stuck at 1 in the load enable of ``last_entered``
      - ``sum_last`` holds while no sum arrives, so ``last_value`` reloads
-       during the gap after a line's last column. The F5 register loads with
-       every valid F4 slot, so it still holds that column's sum and the reload
-       writes the same value. After a reset that clears ``f4_valid`` on the
-       edge where F4 takes a last column, a stale value can be loaded, but
-       ``last_value`` is used only by taps of a later line, and by then the
-       current line's last column has reloaded it.
-   * - 105
+       the same sum during the gap after a line. After a reset it can load
+       a stale sum, but the line's own last column reloads it before any
+       centre uses it.
+   * - 104
      - ``window_shift`` inverted in the drain count decrement
-     - The drain count stays at ``h`` after a line's last column until the
-       next line's first column clears it, so the window keeps shifting. Every
-       shift after the ``h``-th moves only repeated positions, which carry the
-       finished line's tag and no real column. The centre, ``pixel_valid`` and
-       the first-column capture are therefore unchanged, and only the window
-       clock gate runs longer.
-   * - 106
+     - The drain count stays at ``h`` until the next line's first column
+       clears it, so the window and the alignment chain keep shifting. The
+       extra shifts move only positions that carry the finished line's tag
+       and no real column.
+   * - 105
      - reset of ``u_rgb_delay`` lost
-     - Only the F1 to F4 valid bits lose their reset. The slot issued at edge
-       ``a + 1`` then writes its RGB word back once more, and the entry
-       register can load a stale word. Rows 0 to 5 of the next frame rewrite
-       every RGB word before any of its rows is output, and the entry register
-       loads again on the edge of the next frame's first window shift, so the
-       stale word only reaches chain positions that are not real columns.
+     - Only the F1 to F4 valid bits lose their reset. The slot in flight
+       then writes its word back once more and the entry register can load
+       a stale word. Rows 0 to 5 of the next frame rewrite every word before
+       it is read for an output, and the stale entry reaches only chain
+       positions that are not real columns.
 
-Two more mutants of this draw survived before the fullscale frames of section
-3 were added. Mutant 1 is a bit of the horizontal adder tree in the products
-of ``hc10`` (bits 4 to 6), which the Gaussian coefficients never set. Mutant 21
-sets the blank mantissa of the green channel to 1, which shows only when the
-E9 shift ``n + 2`` wraps to 0 (``n`` = 14, 30 or 46) on a dark green value. The
-fullscale run catches both in build/signoff_fn2.
+2.1 Proofs
+----------
+
+The proofs are in tests/formal and are run with ``make formal`` (about
+30 minutes and 6 GB, so outside CI). tests/formal/mutants.py writes each
+mutated unit from rtl/ with the one change of the mutant, and checks that
+the change applied exactly. SBY places the original and the mutant side by
+side under the same inputs and runs ABC ``bmc3`` on both clock edges, so
+that the clock gates and a macro on the falling edge behave as in
+simulation. Registers and macros start from zeros, the reset is held for the
+first three cycles, and a proof fails in the first half cycle in which a
+compared signal differs.
+
+The slot stream of the ingress is modelled in tests/formal/formal_slots.sv.
+Lines run from column 0 to the last column, and a reset restarts them. The
+data that the units route (the intensity, the sum that enters F5 and the
+RGB words) are free two-bit values, which show a wrong route as well as
+wider ones. The compared signals are those that the next stage samples. The product trees
+of the two filters are left out, and the registers that feed them (F3 and
+H1) are compared instead, because the mutants leave the trees unchanged and
+a miter of two multipliers did not finish.
+
+.. list-table:: Survivor proofs
+   :header-rows: 1
+   :widths: 8 14 40 22 16
+
+   * - number
+     - unit
+     - traffic
+     - compared
+     - result
+   * - 10
+     - ``ltm_vfilter``
+     - widths 32 to 64, gaps, credit and flush flags free by line, resets
+     - ports, F3 registers
+     - pass, 70 cycles
+   * - 20
+     - ``ltm_hfilter``
+     - width 32, gaps between lines, resets
+     - ``pixel_valid``, ``illum_valid``, pixel, H1 registers
+     - pass, 130 cycles
+   * - 104
+     - ``ltm_hfilter``
+     - width 32, gaps between lines, one reset
+     - as for 20
+     - pass, 130 cycles
+   * - 105
+     - ``ltm_rgb_delay``
+     - width 32, gaps and credit free by line up to a reset within the
+       first 40 cycles, then a frame with a slot in every cycle and
+       credits from row 6
+     - pixel while ``pixel_valid``
+     - pass, 240 cycles
+
+In the proofs of 20 and 104 each copy of the horizontal filter drives its
+own copy of the RGB delay, whose alignment chain gives the pixel. The
+results are from build/formal/final (``tests/formal/run.sh`` at commit
+d699cef with the files of tests/formal).
+
+Each proof was seen to fail on a bad input, with the same traffic and
+depth. Mutants 15 and 98 are from the same draw and are caught by the
+testbench. The last bad input is mutant 105 itself in a frame that takes
+credits from row 5, which shows that the proof reaches the rows after a
+reset in which the extra write-back would be read.
+
+========================================  ==================  =============
+bad input                                 proof               first failure
+========================================  ==================  =============
+mutant 98, odd F2 words never loaded      vertical filter     cycle 13
+drain count armed with ``h - 1``          horizontal filter   cycle 51
+mutant 15, even RGB macro never read      RGB delay           cycle 214
+mutant 105 with credits from row 5        RGB delay           cycle 182
+========================================  ==================  =============
+
+With gaps inside lines, the proof of 104 stalled near cycle 45 with ABC
+``bmc3``, and ABC ``pdr`` had not decided it after 15 minutes. With gaps in
+the frame, the proof of 105 stalled near cycle 217. Those runs were
+stopped, and the traffic of the table above leaves these freedoms out, as
+section 5 lists.
 
 3 Coverage
 ==========
@@ -255,12 +331,22 @@ case without a truncated frame                 ``truncate`` on the gaps case    
 5 Limits
 ========
 
-The following are not checked by the testbench:
+The following are not checked by the testbench or by the proofs of
+section 2.1:
 
-- timing faults that a zero-delay simulation cannot show, such as the clock
-  phase of a macro (mutant 10), which are left to static timing analysis,
+- timing faults that a zero-delay model cannot show, such as the clock phase
+  of a macro (mutant 10, equivalent in function by its proof), which are
+  left to static timing analysis,
 - clock gate activity and power, since an enable that only adds loads of
-  unchanged values (mutants 20 and 105) has no effect at the ports,
+  unchanged values (mutants 20 and 104) has no effect at the ports,
+- the survivors beyond the depths of their proofs (70, 130 and 240 cycles),
+  lines wider than 64 columns and the end of a frame, and the sums of the
+  two product trees, which the proofs compare at the registers that feed
+  them,
+- for mutants 20 and 104, widths other than 32 and gaps inside a line, and
+  for mutant 104 any reset after the first,
+- for mutant 105, widths other than 32, a reset after cycle 40, and gaps or
+  a further reset in the frame that follows it,
 - frames taller than 20 rows, and the reset height of 2160, which is always
   configured away first,
 - any HTAPS value other than the one in rtl/prase_ltm.sv, because the cases are
