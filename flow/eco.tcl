@@ -65,9 +65,12 @@ proc slower {master} {
     return [expr {[[ord::get_db] findMaster $slow] eq "NULL" ? "" : $slow}]
 }
 
+# Hold is taken up to half the flow's margin, since a block's hold reads a few
+# ps worse once the SoC times it flat.
+set hold_target_ps [expr {$hold_margin_ps / 2.0}]
 set swapped {}
-if {$hold_before < 0} {
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+if {$hold_before * 1e12 < $hold_target_ps} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target_ps] {
         foreach point [lrange [get_property $path points] 0 end-1] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} continue
@@ -99,14 +102,14 @@ puts [format "eco: %d cells swapped to RVT (%s), worst hold now %.1f ps" [llengt
 # locked through legalization, so that only new and resized cells move, and
 # every net whose pins changed or moved is routed again.
 set changed_nets {}
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before * 1e12 < $hold_target_ps} {
     set pins_before   [net_pins]
     set places_before [cell_places]
 
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct
-    repair_timing -hold -hold_margin [expr {$hold_margin_ps / 2.0}]
+    repair_timing -hold -hold_margin $hold_target_ps
 
     set unlocked {}
     foreach inst [$block getInsts] {
