@@ -70,6 +70,10 @@ proc slower {master} {
 set hold_target_ps [expr {$hold_margin_ps / 2.0}]
 set swapped {}
 if {$hold_before * 1e12 < $hold_target_ps} {
+
+    # Paths are read in full before the first swap, since a swap leaves the
+    # path objects of the search stale.
+    set candidates {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target_ps] {
         foreach point [lrange [get_property $path points] 0 end-1] {
             set pin [get_property $point pin]
@@ -77,16 +81,21 @@ if {$hold_before * 1e12 < $hold_target_ps} {
             set inst [get_cells -quiet -of_objects $pin]
             if {$inst eq ""} continue
             set name [get_full_name $inst]
-            set master [get_property [get_lib_cells -of_objects $inst] name]
-            if {$name in $swapped || [regexp {^(SDF|DFF|ICG)} $master]} continue
-            set slow [slower $master]
-            if {$slow eq ""} continue
-            replace_cell $inst $slow
-            if {[sta::worst_slack_cmd max] < 0} {
-                replace_cell $inst $master
-            } else {
-                lappend swapped $name
-            }
+            if {$name ni $candidates} { lappend candidates $name }
+        }
+    }
+
+    foreach name $candidates {
+        set inst [get_cells $name]
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {[regexp {^(SDF|DFF|ICG)} $master]} continue
+        set slow [slower $master]
+        if {$slow eq ""} continue
+        replace_cell $inst $slow
+        if {[sta::worst_slack_cmd max] < 0} {
+            replace_cell $inst $master
+        } else {
+            lappend swapped $name
         }
     }
     set hold_before [sta::worst_slack_cmd min]
