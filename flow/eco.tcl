@@ -65,8 +65,11 @@ proc slower {master} {
     return [expr {[[ord::get_db] findMaster $slow] eq "NULL" ? "" : $slow}]
 }
 
-# Hold is taken up to half the flow's margin, since a block's hold reads a few
-# ps worse once the SoC times it flat.
+# Hold is taken up to half the flow's margin by swaps alone, since a block's
+# hold reads a few ps worse once the SoC times it flat. Buffers and new metal
+# are added only for a miss, because the router then reworks the whole die:
+# with four buffers it was left with 837 M1 and M2 spacing markers after three
+# passes.
 set hold_target_ps [expr {$hold_margin_ps / 2.0}]
 set swapped {}
 if {$hold_before * 1e12 < $hold_target_ps} {
@@ -111,7 +114,7 @@ puts [format "eco: %d cells swapped to RVT (%s), worst hold now %.1f ps" [llengt
 # locked through legalization, so that only new and resized cells move, and
 # every net whose pins changed or moved is routed again.
 set changed_nets {}
-if {$setup_before < 0 || $hold_before * 1e12 < $hold_target_ps} {
+if {$setup_before < 0 || $hold_before < 0} {
     set pins_before   [net_pins]
     set places_before [cell_places]
 
