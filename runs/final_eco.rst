@@ -85,3 +85,29 @@ stage time             98 min (routing)    70 s, and 10 s of GDS
 The hold margin of +0.4 ps is thin and rests on the flow's extraction and on
 typical-only macro views elsewhere. The sign-off run gives the figure that
 counts (runs/signoff.rst).
+
+Hold margin
+===========
+
+On the routed block of the table pairs (commit ac1214e) the final stage
+stopped at the first positive hold figure, and sign-off read +0.35 ps at FF on
+``slot_flush`` to ``u_rgb_delay.f1_flush``. A block's hold reads a few ps
+worse once the SoC times it flat, so the stage now takes hold up to 5 ps, half
+the flow's margin.
+
+A first version also repaired the rest with buffers. It added four cells and
+routed eight nets again, but the detailed router reworked the whole die and
+was left with 837 spacing markers on M1 and M2 after three passes (29 min
+each), so it was stopped. The stage now takes the margin by swaps alone and
+adds buffers only for a miss. It swapped six cells (commit 0bef735)::
+
+    eco: routed database, worst setup 64.7 ps, worst hold -0.0 ps
+    eco: 6 cells swapped to RVT (input1985, place1257, input1987, input1986, input1988, _33810_), worst hold now 2.3 ps
+    eco: no violation left, so no buffer is added and no net is routed again
+
+The flow's report of the final database then lists four endpoints under 5 ps
+at FF: three scan inputs fed directly by the previous flop of their chain
+(+2.3, +2.5 and +4.2 ps), where no data cell can be swapped, and
+``u_rgb_delay.f1_flush`` at +4.7 ps after its swap. A first version of the
+swap loop crashed OpenSTA on a path left stale by a swap, so the stage now
+reads every path before the first swap.
