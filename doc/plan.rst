@@ -658,8 +658,10 @@ every flop inverts the shifted data.
 --------------
 
 ``clk`` enters at the middle of the south edge, where a BUFx12 drives the root
-of the tree. The tree is built in LVT (BUFx12, BUFx8 and BUFx4) and routed on
-M4 to M7, and its wires are estimated on M5 (19 ohm/um) while it is built. The
+of the tree. The tree is built in LVT (BUFx12, BUFx8 and BUFx4), and its wires
+are estimated on M5 (19 ohm/um) while it is built. Global routing gives the
+clock nets M4 to M7, and the tree is routed on M2 to M7 as built, since the
+detailed router reaches the leaf pins on M2 and M3 (section 8.4). The
 tree builder makes one tree for the 141 clock gates (ICGx1 through
 ``ltm_clock_gate``), each of which drives a branch of its own, and one for the
 free registers. Repeaters then stand on every clock wire longer than 40 um.
@@ -734,6 +736,47 @@ shift    10.000 ns   1              4.0 ns every port
 Both modes have 30 ps of setup and 8 ps of hold uncertainty, 5% early and late
 derate on cells and nets, and 10% on the SRAM macros, which have a typical view
 only. Figures that rest on those views are estimates.
+
+8.4 Clock wire layers
+---------------------
+
+The tree was planned on M5 and above. It is routed on M2 to M7 as built,
+because the detailed router reaches the leaf pins on M2 and M3 and keeps most
+short runs there. Giving the clock nets M5 to M7 in a routed trial raised the
+clock wire on M5 and above from 3,235 to 5,680 um, but broke the 60 ps TT
+clock-pin slew (64.0 ps at ``u_rgb_delay.u_f4_gate``, runs/ir_grid.rst), so
+the layers were not changed. The split of the signed-off block is listed
+below (scripts/clock_layers.py on the final DEF, commit ef1618e).
+
+=====  ===========  ======
+layer  clock wire   share
+=====  ===========  ======
+M2     3,253.1 um   18.9%
+M3     5,643.1 um   32.9%
+M4     5,083.3 um   29.6%
+M5     2,865.7 um   16.7%
+M6     329.1 um     1.9%
+total  17,174.4 um
+=====  ===========  ======
+
+The own clock report of the same database gives the figures below. Skew is
+taken over every register clock pin, with late arrivals and the SDC's
+derates.
+
+=======  ===============  ========  ==========  ======================
+corner   insertion delay  skew      macro lead  worst clock-pin slew
+=======  ===============  ========  ==========  ======================
+SS       412.1 ps mean    101.9 ps  107.2 ps    58.5 ps
+TT       306.3 ps mean    76.0 ps   78.3 ps     45.7 ps (limit 60 ps)
+FF       245.8 ps mean    62.0 ps   61.0 ps     40.7 ps
+=======  ===============  ========  ==========  ======================
+
+The skew at SS is set by 131 registers that arrive 30 to 77 ps after the
+mean: the F1 and F2 registers of ``u_rgb_delay`` and the input registers of
+``u_ingress``. Their branches were not traced further. 98% of the registers
+lie within 388 to 442 ps, and the first routed block had 59.5 ps of skew at
+SS. Sign-off times every path with these
+arrivals, and the port registers stay within 30.2 ps of their mean.
 
 9 RTL freeze
 ============

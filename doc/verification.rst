@@ -86,10 +86,11 @@ together.
 2 Mutants
 =========
 
-The sign-off run build/signoff_mut (``signoff run signoff/prase_ltm.toml
---only lock,design,bench,mutants,coverage --out build/signoff_mut -j 2`` at
-commit d699cef) gave the results below. The lock check had no lock file to
-compare against.
+A sign-off run of a separate checkout at commit d699cef (``signoff run
+signoff/prase_ltm.toml --only lock,design,bench,mutants,coverage -j 2``) gave
+the results below. The lock check had no lock file to compare against there.
+The release sign-off run (``make signoff``, build/signoff/full) gave the same
+counts and the same four survivors.
 
 ===========  ========  ========  ============================================
 draw         caught    bar       other
@@ -115,7 +116,7 @@ ingress can produce. The test of each is a bounded equivalence proof of the
 mutated unit against the original, listed below. Every proof passes, so
 all four are equivalent mutants within the bounds of section 2.1.
 
-.. list-table:: Survivors of build/signoff_mut
+.. list-table:: Survivors of the mutants check
    :header-rows: 1
    :widths: 8 30 62
 
@@ -233,14 +234,16 @@ section 5 lists.
 3 Coverage
 ==========
 
-The coverage check of build/signoff_cov2 (``--only coverage``) and of
-build/signoff_fn2 gave the figures below.
+The coverage check of the release sign-off run (``make signoff`` at the commit
+named in the README, build/signoff/full) gave the figures below. The earlier
+runs build/signoff_cov2 and build/signoff_fn2 counted 626 lines and 215
+branches.
 
 ==========  ===========  ========
 measure     covered      share
 ==========  ===========  ========
-lines       626 of 626   100 %
-branches    215 of 215   100 %
+lines       630 of 630   100 %
+branches    210 of 210   100 %
 ==========  ===========  ========
 
 Eight points in constant functions or in code switched off by parameters are

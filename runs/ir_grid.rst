@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run: static drop and the M8 and M9 grid
-======================================
+=======================================
 
 The first sign-off power and drop analysis ran on the final database of the
 second routing run (``signoff run --only power,ir,parasitics,slack``, at
@@ -166,3 +166,38 @@ own, and the pads about as much again. The checkerboard of one point a bump
 is worse than the old feed on both rails, because VDD loses eight bumps and
 the nearest VSS bump to the tables is farther away. The last row shows that
 an array at another offset over the block stays well within the limit.
+
+Routed result
+=============
+
+The flow ran to GDS from a clean checkout of commit ac1214e, and its final
+stage again at commit 0bef735, which changed only the hold repair
+(runs/final_eco.rst). The sign-off run with ``--record`` at commit 0bef735
+read::
+
+    PASS  ir           2 of 2 items passed, 520 s
+    drop/VDD: 1.624 % (at most 3), 11.4 mV at u_chan_r.u_log2_table.u_ram (173.801, 141.84)
+    drop/VSS: 2.3864 % (at most 3), 16.7 mV at u_chan_r.u_log2_table.u_ram (173.801, 141.456)
+    SIGNOFF PASS prase_ltm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Both drop rows have left signoff/pending. The worst point of both rails is
+still the northern table pair. The nearest bump centres lie 23 um (VDD) and
+43 um (VSS) from it.
+
+===============================  ================  ================  ================
+item                             first block       grid trial        table pairs
+===============================  ================  ================  ================
+commit                           7b6fbd7           07ffa96 + 2       0bef735
+drop, VDD / VSS                  3.02% / 4.23%     2.39% / 3.54%     1.62% / 2.39%
+setup at SS, hold at FF          +96.4 / +4.4 ps   +90.3 / +3.1 ps   +64.7 / +4.3 ps
+clock-pin slew at TT (sign-off)  passed            passed            31.1 ps
+clock wire on M5 to M7           3,235 of 17,972   5,680 of 18,106   3,195 of 17,174
+                                 um                um                um
+detailed routing                 97 min            95 min            83 min (10
+                                                                     threads)
+wire length                      179,713 um        185,449 um        182,855 um
+===============================  ================  ================  ================
+
+The worst setup path moved to the horizontal filter
+(``horizontal_coefficients[0]`` to ``u_hfilter.h2_sum[9]``), away from the
+tables, and lost 32 ps against the first block. It reads +64.7 ps at SS.

@@ -41,15 +41,16 @@ Each report failed on its bad input, as listed below.
 bad input                              report        first failure
 =====================================  ============  ==============================================
 every L and R logic cell made SLVT     cell mix      ``SLVT share 100.0 % is over 35 %``
-every combinational L and SL cell      stage slack   ``negative setup slack at E0, E1, E2, E3, E5,
-made RVT                                             E7, E8, E9`` (E2 at -233.6 ps)
+every combinational L and SL cell      stage slack   ``negative setup slack at E0, E1, E2, E3,``
+made RVT                                             ``E5, E7, E8, E9`` (E2 at -233.6 ps)
 124 leaf clock buffers made BUFx2,     clock, TT     ``5 clock tree pins over 60.0 ps``
 on the clock tree database                           (63.9 ps at ``u_config.u_width_gate``)
 missing database                       clock         ``cannot read .../missing.odb``
-``scan_en`` 2 ns ahead of an edge      scan flush    ``scan_en changed 2.0 ns ahead of the rising
-                                                     clk edge at 30.0 ns, under 9.5 ns``
+``scan_en`` 2 ns ahead of an edge      scan flush    ``scan_en changed 2.0 ns ahead of the rising``
+                                                     ``clk edge at 30.0 ns, under 9.5 ns``
 final DEF without ``USE CLOCK``        clock layers  ``no routed net marked USE CLOCK``
 final DEF cut at 2 MB                  clock layers  ``no UNITS or NETS section``
+sign-off folder without window clips   DRC windows   ``no window clips in /tmp/emptyrun/drc``
 ``VIEWS_M7_OBS=block``, one M7         views         ``.../prase_ltm.lef covers 957 reserved M7``
 obstruction over the block                           ``tracks or their spacing, first at x = 0.144 um``
 ``VIEWS_M7_OBS=none``, no M7           views         ``4223 block shapes on M7 lie outside the``

@@ -9,6 +9,8 @@ slacks of route are those at global route, and its DRC figure is the
 detailed router's count. The slacks of signoff are the sign-off run's, and its
 DRC figure is the deck's count on the sampled windows. The grid trial ran on
 a copy of the flow at 07ffa96 with two settings changed (runs/ir_grid.rst).
+The placement of the table pairs is given with the ``scan_en`` exception of
+the later stages applied, and the g_copies placements without it.
 
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========
 run                        stage reached   WNS      TNS     hold     overflow  DRC    std cell area   commit
@@ -23,4 +25,8 @@ final_eco                  final           +74.0    0       +0.4 SS  n/a       0
 density                    global route    +76.4    0       +10.0    0         n/a    n/a             b0da000
 signoff                    final, GDS      +96.4    0       +4.4     0         0      4,870.3 um2     7b6fbd7
 grid trial (ir_grid)       final, GDS      +90.3    0       +3.1     0         0      4,871.7 um2     07ffa96+2
+g_copies, three copies     placement       +43.1    0       n/a      n/a       n/a    4,419.0 um2     d699cef
+g_copies, one register     placement       -12.6    -602.4  n/a      n/a       n/a    4,482.8 um2     d699cef+1
+table pairs (ir_grid)      placement       +76.7    0       n/a      n/a       n/a    n/a             037b75b
+release_1.0                final, GDS      +64.7    0       +4.3     0         0      4,915.6 um2     ef1618e
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========

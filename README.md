@@ -10,65 +10,76 @@ cycle. Ten SRAM macros hold the column history, six rows of RGB and the tables.
 
 ![routed layout](runs/images/signoff.png)
 
-The block is **not signed off**. The full `signoff run` of the routed block
-passes every check except the static IR drop, which stands in signoff/pending
-at 3.02% (VDD) and 4.23% (VSS) against 3%. The RTL is frozen at commit
-90f27fc.
+Version 1.0 is signed off at commit ef1618e. The flow was built to GDS from a
+clean checkout, and `make signoff` at ef1618e, in a clean checkout of its own,
+found every stage up to date, ran the full `signoff run` and the own scripts,
+and wrote the hand-off views. That run and the release run
+(`signoff run --release`) both end in SIGNOFF PASS, with signoff/pending
+empty (runs/release_1.0.rst). The commits after ef1618e change documents,
+run records, the DRC window script and the generated integration tables
+only. The RTL is frozen at
+commit 90f27fc.
 
 ## Targets
 
-The figures below come from the runs named in the last column, which are
-recorded in runs/. The routed figures are those of the flow at commit 7b6fbd7
-and the sign-off run of it (runs/signoff.rst). Paths, power and drop that
+The figures below come from the sign-off run of `make signoff` and the own
+reports of the same database, at commit ef1618e (runs/release_1.0.rst),
+unless the last column names another run in runs/. Paths, power and drop that
 involve the macros rest on their typical-only views, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 1.000 ns | +96.4 ps (func), +5,563.9 ps (shift) | signoff |
-| hold, every corner | 0 ps | +4.4 ps at FF, +16.9 ps at SS | signoff |
+| clock, setup at SS | 1.000 ns | +64.7 ps (func), +5,572.1 ps (shift) | signoff |
+| hold, every corner | 0 ps | +4.3 ps at FF, +13.6 ps at TT, +17.7 ps at SS | signoff |
 | throughput | 1000 pixels per kcycle | 1000.000 | signoff (bench) |
 | E0 to port latency | 14 cycles | 11, at most 13 one round trip after a stall | bench |
-| setup slack of each stage, E0 to port | non-negative at SS | +116.8 ps worst (E11) | signoff (stage slack) |
+| setup slack of each stage, E0 to port | non-negative at SS | +111.4 ps worst (E2) | stage slack |
 | cells | about 50,000 (HTAPS 9 to 21) | 27,310 logic cells at HTAPS 21 | sizing, signoff |
-| utilization | 53% at floorplan | 52.5% at floorplan, 52.8% placed, 54.6% final | signoff (cell mix) |
-| outline | 1.25 : 1 | core 178.42 x 142.56 um, die 183.82 x 146.88 um | place_frozen |
-| SLVT share | at most 35% | 19.0% final | signoff (cell mix) |
-| clock skew at port registers | sign-off's bar | 41.2 ps, passed | signoff |
-| clock-pin slew at TT | 60 ps | 59.0 ps | signoff (clock report) |
-| static IR drop | 3% per rail | 3.02% VDD, 4.23% VSS, **open** | signoff, ir_grid |
-| DRC, LVS | clean | 0 violations in three draws of 57 of 285 windows; LVS of metal and vias clean | signoff |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% lines and branches | signoff |
+| utilization | 53% at floorplan | 52.5% at floorplan, 53.1% placed, 54.8% final | cell mix |
+| outline | 1.25 : 1, die at most 27,000 um2 | core 178.42 x 142.56 um, die 183.82 x 146.88 um (26,999 um2) | signoff (goals) |
+| SLVT share | at most 35% | 19.6% final | cell mix |
+| clock skew at port registers | sign-off's bar | 30.2 ps at SS | signoff |
+| clock skew, all registers | reported | 101.9 ps SS, 76.0 ps TT, 62.0 ps FF | clock report |
+| insertion delay, mean | reported | 412.1 ps SS, 306.3 ps TT, 245.8 ps FF | clock report |
+| clock-pin slew at TT | 60 ps | 45.7 ps (own, every tree pin), 31.1 ps (sign-off, clock pins) | clock report, signoff |
+| static IR drop | 3% per rail | 1.62% VDD, 2.39% VSS | signoff |
+| power | reported | 53.0 mW at TT, 41.0 mW of it in the macros | signoff |
+| DRC, LVS | clean | 0 violations in DRAW_SUMMARY; LVS of metal and vias clean | signoff, drc_coverage |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% of 630 lines and 210 branches | signoff |
+| surviving mutants | a test each | bounded equivalence proofs of 10, 20, 104 and 105 (`make formal`) | doc/verification.rst |
 
 ## Status
 
 Closed:
 - specification (doc/plan.rst, doc/interface.rst), review table
-  (doc/design_review.rst) and integration notes,
+  (doc/design_review.rst) and integration notes with generated tables
+  (doc/integration.rst),
 - reference model and generated cases,
 - full RTL with all ten macros, HTAPS set from the first synthesis, frozen at
   90f27fc,
-- testbench with twelve runs, mutants and coverage, all passing in
-  `signoff run`,
+- testbench with twelve runs, mutants and coverage, and proofs of the four
+  surviving mutants,
 - flow from synthesis to GDS with scan, clock tree, routing, fill and a final
   repair stage, and hand-off views (`make views`),
-- the full `signoff run` of the routed block, with every check but the drop
-  passing (runs/signoff.rst),
-- the project's own reports on the final database: clock skew, insertion delay
-  and slew, stage slack, cell mix and utilization, floorplan and scan targets,
-  scan flush and the four-state check (runs/signoff.rst, runs/own_checks.rst).
+- static IR drop on both rails, closed by spreading the table pairs, M5
+  straps at half pitch and a checkerboard bump feed that doc/integration.rst
+  states as a requirement on the SoC (runs/ir_grid.rst),
+- the `scan_en` multicycle, with its limits stated and asserted in the scan
+  flush,
+- the full `signoff run` and the release run of the block, both SIGNOFF PASS,
+- the project's own reports on the final database: clock skew, insertion
+  delay, slew and wire layers, stage slack, cell mix and utilization, floorplan
+  and scan targets, scan flush and the four-state check.
 
 Open:
-- static IR drop on both rails, in signoff/pending. The six table macros in
-  the north-east corner draw about 19 mW, and the drop there is set by their
-  connection to the grid. A routed trial with the M5 straps at half pitch
-  gave 2.39% on VDD and 3.54% on VSS (runs/ir_grid.rst),
-- clock wires lie mostly on M2 to M4 (3,235 of 17,972 um on M5 and above),
-  where M5 and above were asked for. Giving the clock nets M5 to M7 in the
-  trial raised that to 5,680 um but broke the 60 ps clock-pin slew at TT,
-- DRC has run on three samples of the die's windows only (at most 171 of
-  285),
+- the clock tree is routed on M2 to M7 as built, with 3,195 of 17,174 um on
+  M5 and above, where M5 and above were planned (doc/plan.rst, section 8.4),
+- DRC has run on sampled windows only: DRAW_UNION of the die's 285 windows in
+  DRAW_COUNT draws (runs/drc_coverage.rst),
 - the design is about 22,000 cells below the planned 50,000, because HTAPS 21
-  is the largest accepted value (runs/2026-12-25_sizing.rst).
+  is the largest accepted value (runs/2026-12-25_sizing.rst),
+- the worst setup slack fell from +96.4 to +64.7 ps with the new floorplan,
+  and the all-register clock skew at SS rose from 59.5 to 101.9 ps.
 
 ## Use
 
@@ -85,6 +96,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make flow` | synthesis, scan, floorplan, power grid and placement |
 | `make signoff` | the whole flow to GDS, the full `signoff run`, the hand-off views and the own scripts |
 | `make views` | LEF, Liberty per corner, SDC per mode, netlist, SPEF and GDS of the final database |
+| `make integration-tables` | the generated tables of doc/integration.rst from the views and the sign-off run |
+| `make formal` | bounded equivalence proofs of the surviving mutants (about 30 minutes, outside CI) |
 
 ## Repository
 
@@ -93,10 +106,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | testbench, unit benches, macro models for own simulations |
 | model/ | reference model and case generator |
-| tests/cases/ | generated test cases |
+| tests/cases/ | generated test cases, and the single-register variant patch of runs/g_copies.rst |
+| tests/formal/ | mutant proofs |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | Tcl flow, one script per stage |
-| scripts/ | own checks: floorplan and scan targets, scan flush, four-state check, clock, stage slack and cell mix reports |
+| scripts/ | own checks: floorplan and scan targets, scan flush, four-state check, clock, clock wire layers, stage slack and cell mix reports; bump feed, DRC window union and integration table generators |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, review table, verification, integration notes |
 | runs/ | run table and run records |
