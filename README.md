@@ -17,8 +17,7 @@ and wrote the hand-off views. That run and the release run
 (`signoff run --release`) both end in SIGNOFF PASS, with signoff/pending
 empty (runs/release_1.0.rst). The commits after ef1618e change documents,
 run records, the DRC window script and the generated integration tables
-only. The RTL is frozen at
-commit 90f27fc.
+only. The RTL is frozen at commit 90f27fc.
 
 ## Targets
 
