@@ -43,7 +43,7 @@ involve the macros rest on their typical-only views, so they are estimates.
 | clock-pin slew at TT | 60 ps | 45.7 ps (own, every tree pin), 31.1 ps (sign-off, clock pins) | clock report, signoff |
 | static IR drop | 3% per rail | 1.62% VDD, 2.39% VSS | signoff |
 | power | reported | 53.0 mW at TT, 41.0 mW of it in the macros | signoff |
-| DRC, LVS | clean | 0 violations in DRAW_SUMMARY; LVS of metal and vias clean | signoff, drc_coverage |
+| DRC, LVS | clean | 0 judged markers in nine draws of 57 windows, 155 of 285 windows in all; LVS of metal and vias clean | signoff, drc_coverage |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% of 630 lines and 210 branches | signoff |
 | surviving mutants | a test each | bounded equivalence proofs of 10, 20, 104 and 105 (`make formal`) | doc/verification.rst |
 
@@ -73,8 +73,8 @@ Closed:
 Open:
 - the clock tree is routed on M2 to M7 as built, with 3,195 of 17,174 um on
   M5 and above, where M5 and above were planned (doc/plan.rst, section 8.4),
-- DRC has run on sampled windows only: DRAW_UNION of the die's 285 windows in
-  DRAW_COUNT draws (runs/drc_coverage.rst),
+- DRC has run on sampled windows only: 155 of the die's 285 windows in nine
+  draws, most of the rest under the north macro row (runs/drc_coverage.rst),
 - the design is about 22,000 cells below the planned 50,000, because HTAPS 21
   is the largest accepted value (runs/2026-12-25_sizing.rst),
 - the worst setup slack fell from +96.4 to +64.7 ps with the new floorplan,
