@@ -16,14 +16,14 @@ check compares all three exponent outputs.
 Commands
 ========
 
-The flow and the reports were run as follows, the variant in wt_g1 with the
-patch applied to its rtl/ltm_weight.sv::
+The flow and the reports were run as follows, the variant in the second
+worktree with the patch applied to its rtl/ltm_weight.sv::
 
-    git worktree add /var/cache/prase_ltm/wt_g0 HEAD        # and wt_g1
+    git worktree add <worktree> HEAD                         # one for each run
     make place THREADS=4 FLOW_DIR=build/flow                 # in each worktree
     FLOW_DIR=<worktree>/build/flow REPORT_STAGE=place REPORT_FILE=<txt> \
         openroad -no_init -no_splash -threads 4 -exit scripts/g_paths.tcl
-    FLOW_DIR=/var/cache/prase_ltm/build/pd REPORT_STAGE=final REPORT_FILE=<txt> \
+    FLOW_DIR=build/pd REPORT_STAGE=final REPORT_FILE=<txt> \
         openroad -no_init -no_splash -threads 4 -exit scripts/g_paths.tcl
 
 scripts/g_paths.tcl times the database at SS with the flow's constraints,
