@@ -7,10 +7,11 @@ Prase-LTM design review table
 
 The architecture was reviewed against the statement of work before design
 work, by readings of ordinary operation, of limits, errors and mode changes,
-and of the budgets. A second reading of the specification followed. Each
-finding below names the failing case, its severity, the fix that was made and
-the testbench run or flow report that covers it. Run names are those of
-tb/prase_ltm_tb.sv (``+test=NAME``).
+and of the budgets. A second reading of the specification followed, and the
+plan of release 1.1, a functional ECO of the routed 1.0 database, was read in
+the same way (E1 to E5). Each finding below names the failing case, its
+severity, the fix that was made and the testbench run or flow report that
+covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
 
 .. list-table:: Findings and their coverage
    :header-rows: 1
@@ -130,3 +131,47 @@ tb/prase_ltm_tb.sv (``+test=NAME``).
        that may still arrive, so no accepted beat is lost, and beats are
        handled strictly in order.
      - truncate, config, errors (the bench predicts ready in every cycle)
+   * - E1
+     - An ordinary incremental route of the changed nets does not stay local
+       on this block, and moves nets that the change does not touch.
+     - serious
+     - The changed nets are routed with every other net held.
+     - runs/eco_1.1.rst (nets rerouted, markers, FF hold), and the full
+       sign-off run
+   * - E2
+     - Running the 1.0 final stage again on the patched database either loses
+       the patch or writes over the base.
+     - serious
+     - The ECO is a stage of its own with its own folder. Repair is limited to
+       swaps between like cells, with the base cells locked. The views and the
+       project's own scripts read the ECO database.
+     - runs/eco_1.1.rst, and ``make signoff`` from a clean checkout with
+       frozen passing
+   * - E3
+     - A fault and a clear of one ``status_error`` bit in the same cycle cannot
+       be driven from the ports, so the top testbench cannot show which wins.
+     - serious
+     - The specification states beat order (doc/interface.rst, sections 5 and
+       6). The top testbench drives a fault beat directly before and directly
+       after the command word, in its packet and across packets, and the
+       same-cycle priority (set wins) is tested in the ``ltm_config`` unit
+       testbench.
+     - errors (segments 19 to 41 and the fault and clear order check) in the
+       1.1 bench and function runs (``make bench``, ``make function``),
+       tb/unit/ltm_config_tb.sv (``make unit``), and the mutants check of the
+       function run on the 1.1 RTL, whose draw has no mutant in the flag
+       logic, with the faults made by hand in doc/verification.rst, section 5.3
+   * - E4
+     - The base and the 1.1 build share one folder and one record.
+     - serious
+     - The base is built in its own folder from rtl/, with the committed RTL
+       difference applied in reverse.
+     - runs/eco_1.1.rst, and a clean-checkout ``make signoff`` that leaves both
+       the base and the ECO folders
+   * - E5
+     - Nothing checks that the rebuilt base is the released database.
+     - serious
+     - Before it is patched, the base is compared with a committed fingerprint
+       of the released DEF.
+     - runs/eco_1.1.rst (the fingerprint comparison, seen to fail once on a
+       changed DEF)

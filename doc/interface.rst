@@ -131,7 +131,7 @@ address     name        bits           reset      function
 ==========  ==========  =============  =========  ===========================================
 0           width       9:0            512        ``W``, even, 32 to 512
 1           height      12:0           2160       ``H``, 16 to 4096
-2           command     0              none       write 1 to clear ``status_error``
+2           command     4:0            none       clears ``status_error`` bits (table below)
 8 to 14     vc0 to vc6  7:0            0          vertical coefficients, ``vc0`` at 8
 16 to       hc0 to hch  7:0            0          horizontal coefficients, ``hc0`` at 16,
 16 + h                                            up to address 16 + ``h``
@@ -146,12 +146,26 @@ Addresses not listed, and horizontal coefficients above ``hc<h>``, do not
 exist. A register takes only the bits listed above and ignores the other data
 bits, and the range check applies to the listed bits alone.
 
+A command word clears the ``status_error`` bits selected by its bits 4:0, as
+listed below. A 0 leaves its bits unchanged, several 1s may be written in one
+word, and a clear of a bit that is not set has no effect.
+
+==========  ==============================================
+bit         effect of a 1
+==========  ==============================================
+0           clears every ``status_error`` bit
+1           clears ``status_error[0]`` alone
+2           clears ``status_error[1]`` alone
+3           clears ``status_error[2]`` alone
+4           clears ``status_error[3]`` alone
+27:5        none, ignored
+==========  ==============================================
+
 5 Status
 ========
 
-``status_error`` bits are set by the faults below, stay set, and clear on reset
-or on a write of 1 to the command register. A fault and a clear in the same
-packet act in packet order.
+``status_error`` bits are set by the faults below and stay set until a reset
+or a command word (section 4) clears them.
 
 =====  =====================  ===========================================================
 bit    fault                  cause
@@ -163,6 +177,19 @@ bit    fault                  cause
 3      bad beat               a reserved TUSER code, a reserved target, an address that
                               does not exist, a value out of range, a packet broken off
 =====  =====================  ===========================================================
+
+Beats reach the flags at most one per cycle, in the order in which they
+transferred, so a fault and a clear of the same bit act in beat order. A fault
+beat before the command word that clears its bit is cleared by it, even the
+body word just before it in its packet or the beat just before the packet's
+header. A fault beat after the command word leaves its bit set. Because a configuration beat that
+ends a frame sets bit 1 as it reaches the head of the input queue, a command
+word in that packet clears the bit again.
+
+The flags are held in ``ltm_config``, where a set and a clear of one bit in the
+same cycle leave the bit set. The ports cannot produce that cycle, since no
+fault beat is handled in the cycle of a command word, so the rule is seen only
+at the unit level.
 
 ``status_idle`` is high while the block is drained (doc/plan.rst, section 4.8)
 and no configuration packet is partly consumed.
@@ -198,4 +225,12 @@ reset during a frame or flush                       the output stops at once; th
                                                     pixel of a new frame
 beat offered in the first cycle after reset         not accepted until ``s_axis_tready`` rises in cycle ``b + 2``
                                                     (doc/plan.rst, section 5)
+fault beat directly before a command word that      the bit is clear after the command word, whether the fault
+clears its bit                                      is in the command's packet or just before its header
+fault beat directly after a command word that       the bit is set after the fault beat
+clears its bit
+command packet that ends a frame and clears bit 1   ``status_error[1]`` is set as the header ends the frame and
+                                                    cleared when the command word is consumed
+set and clear of one bit in the same cycle          the bit is set (inside ``ltm_config`` only, section 5)
+reset with bits set                                 every ``status_error`` bit clears
 ==================================================  =============================================================

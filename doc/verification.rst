@@ -32,6 +32,9 @@ idle flag              ``status_idle`` in every cycle, from the drained conditio
                        the cycle before
 error flags            ``status_error`` at the end of the run, and after each
                        segment of the errors case
+fault and clear order  in the errors case, each fault beat of
+                       tests/cases/errors.pairs.hex and its command word leave
+                       the input queue one edge apart for each beat between them
 output protocol        the ``m_axis_`` beat holds while TVALID is high and TREADY
                        is low
 unknown values         control outputs from the fourth edge, and the beat while
@@ -68,8 +71,9 @@ run                       case          traffic and purpose
                                         idle awaited after each packet that follows a frame
 ``fullscale``             fullscale     twelve frames with full-scale pixels, filter stress and
                                         saturating curves and tables (section 3)
-``errors``                errors        23 segments of faults, ``status_error`` checked after each,
-                                        then a reset that clears it
+``errors``                errors        46 segments of faults and clears (section 5),
+                                        ``status_error`` checked after each, then a reset that
+                                        clears it
 ``reset`` (seeds 8, 9)    reset         24 resets in eight phases (packet, rows 0 to 5, later rows,
                                         flush, drain, idle, sink stalled, random)
 ``truncate``              truncate      seven frames, five of them ended early, gaps of 1 to 3
@@ -77,20 +81,27 @@ run                       case          traffic and purpose
 ``geometry``              geometry      frames of 32 x 16, 512 x 16 and 34 x 17
 ========================  ============  =========================================================
 
-The case files hold 63,586 output beats, and the twelve runs check 67,938
-beats. Every case is generated for the HTAPS value in rtl/prase_ltm.sv and must
-be regenerated with ``make -f model/cases.mk cases`` when it changes. In the
-sign-off run build/signoff_fn2 the twelve runs took 2.1 s of simulation
-together.
+The case files hold 68,194 output beats. In the function run of section 2 the
+twelve runs checked 82,172 output beats, more than the files hold because the
+reset runs send their case again after each reset, and took 1.7 s of simulation
+together. Every case is generated for the HTAPS value in rtl/prase_ltm.sv and
+must be regenerated with ``make -f model/cases.mk cases`` when it changes.
 
 2 Mutants
 =========
 
-A sign-off run of a separate checkout at commit d699cef (``signoff run
-signoff/prase_ltm.toml --only lock,design,bench,mutants,coverage -j 2``) gave
-the results below. The lock check had no lock file to compare against there.
-The release sign-off run (``make signoff``, build/signoff/full) gave the same
-counts and the same four survivors.
+The function run of the release 1.1 sources, that is the RTL with per-bit
+clears and the testbench and cases of section 5 (``signoff run
+signoff/prase_ltm.toml --only lock,design,bench,mutants,coverage -j 4``, as
+``make function`` runs it), gave the results below with SIGNOFF PARTIAL and
+every check that it ran passing. The bench run of the same sources (``--only
+lock,design,bench``, as ``make bench`` runs it) passed all twelve runs.
+
+The draw on the 1.1 RTL is that of release 1.0 mutant for mutant, with the
+same numbers, changes and verdicts as the release sign-off run (``make
+signoff``, build/signoff/full) and the separate checkout at commit d699cef. No
+mutant of the draw lies in the flag logic that release 1.1 changes, so the
+faults of section 5.3 were made by hand to test the new cases.
 
 ===========  ========  ========  ============================================
 draw         caught    bar       other
@@ -208,7 +219,9 @@ a miter of two multipliers did not finish.
 In the proofs of 20 and 104 each copy of the horizontal filter drives its
 own copy of the RGB delay, whose alignment chain gives the pixel. The
 results are from build/formal/final (``tests/formal/run.sh`` at commit
-d699cef with the files of tests/formal).
+d699cef with the files of tests/formal). The proofs were not run again for
+release 1.1, because the survivors keep their numbers and changes and the three
+units that the proofs compare are unchanged.
 
 Each proof was seen to fail on a bad input, with the same traffic and
 depth. Mutants 15 and 98 are from the same draw and are caught by the
@@ -229,15 +242,15 @@ With gaps inside lines, the proof of 104 stalled near cycle 45 with ABC
 ``bmc3``, and ABC ``pdr`` had not decided it after 15 minutes. With gaps in
 the frame, the proof of 105 stalled near cycle 217. Those runs were
 stopped, and the traffic of the table above leaves these freedoms out, as
-section 5 lists.
+section 6 lists.
 
 3 Coverage
 ==========
 
-The coverage check of the release sign-off run (``make signoff`` at the commit
-named in the README, build/signoff/full) gave the figures below. The earlier
-runs build/signoff_cov2 and build/signoff_fn2 counted 626 lines and 215
-branches.
+The coverage check of the 1.1 function run (section 2) gave the figures below,
+the same as the release sign-off run (``make signoff`` at the commit named in
+the README, build/signoff/full). The earlier runs build/signoff_cov2 and
+build/signoff_fn2 counted 626 lines and 215 branches.
 
 ==========  ===========  ========
 measure     covered      share
@@ -308,8 +321,9 @@ build/signoff_fn2.
 
 The packet in row 11 of the truncate case found ``s_axis_tready`` already low,
 because the sink phases had used up the credits, so it is not counted as a
-full-rate case. The stalls run adds one more start of frame beat and the errors
-run one of each kind at full rate, with 2 or 3 beats taken behind each.
+full-rate case. The stalls run adds one more start of frame beat at full rate,
+and the errors run three start of frame beats and one configuration beat, with
+2 or 3 beats taken behind each.
 
 Each directed check was seen to fail once. The designs named below were patched
 copies of rtl/ and of the testbench under build/, and every result is from one
@@ -331,7 +345,121 @@ case without a 512-wide frame                  ``stalls`` on the gaps case      
 case without a truncated frame                 ``truncate`` on the gaps case    no truncation at full rate
 =============================================  ===============================  ===================================
 
-5 Limits
+5 Command register and error flags
+==================================
+
+Release 1.1 gives the command register per-bit clears (doc/interface.rst,
+section 4). The ports can bring a fault and a clear of one flag no closer than
+consecutive cycles, so the errors run tests the order of beats and the unit
+testbench tb/unit/ltm_config_tb.sv tests a set and a clear in the same cycle.
+
+5.1 Errors case
+---------------
+
+The segments of the errors case are listed below. Each value is
+``status_error`` (bits 3 to 0) after the segment, which the testbench checks
+once the block is idle. A command word is given in hexadecimal.
+
+==========  ============================================================  ===============================
+segments    stimulus                                                      ``status_error``
+==========  ============================================================  ===============================
+0           configuration and a clean frame                               0000
+1 to 18     one fault each, after a clear of every flag (word 1)          as in release 1.0
+19 to 23    every fault, then words 2, 4, 8 and 10, one to a segment      1111, 1110, 1100, 1000, 0000
+24 to 29    every fault, then words a (two bits), 2 (flag 0 not set),     1111, 1010, 1010, 1010, 1000,
+            fffffffe0 (bits 35:5 alone), fffffffe4 and fffffffe1          0000
+30          a clear of every flag, a TLAST fault and a stray pixel        0101
+31 to 41    a fault beat next to a command word (table below)             see below
+42 to 45    faults that gather after one clear of every flag              0001, 1001, 1011, 1111
+==========  ============================================================  ===============================
+
+Segments 31 to 41 each put a fault beat directly before or after a command
+word, as listed below. The testbench sends the beats from the fault beat to the
+command word, or back, with no source gap, and checks that they leave the input
+queue one edge apart for each beat between them. All 10 pairs of
+tests/cases/errors.pairs.hex passed this check in the function run.
+
+=========  ==========================================================  ======================  ========
+segment    beats                                                       fault beat              result
+=========  ==========================================================  ======================  ========
+31         height 4097, then a clear of flag 3, in one packet          before, same packet     0101
+32         a clear of flag 3, then a word to address 3, in one packet  after, same packet      1101
+33         a clear of flags 2 and 3, then a pixel that breaks the      after, same packet      1101
+           packet
+34         a reserved TUSER beat, then a packet that clears flag 3     before, across packets  0101
+35         a stray pixel, then a packet that clears flag 2             before, across packets  0001
+36         a header with target 9 and TLAST, then a packet that        before, across packets  0001
+           clears flag 3
+37         a frame cut short by a packet that clears flag 1            the packet's header     0001
+38         a packet that clears flag 2, then a stray pixel             after, across packets   0101
+39         a packet that clears flag 3, then a reserved TUSER beat     after, across packets   1101
+40         a packet that clears flag 0, then a frame with TLAST on     after, across packets   1101
+           its first pixel
+41         a packet that clears flag 3, then a header with target 9    after, across packets   1101
+=========  ==========================================================  ======================  ========
+
+Segment 37 has no pair, because the fill and flush of the cut frame lie
+between its header and the command word.
+
+5.2 Unit testbench
+------------------
+
+tb/unit/ltm_config_tb.sv drives the beat, ``other_beat`` and ``error_set``
+inputs of ``ltm_config`` directly and checks ``status_error`` after every
+command word. It is built with Verilator by ``make unit``, beside the channel
+and weight testbenches, and passed 32,789 checks in a scratch checkout of the
+1.1 sources. Its cases are listed below.
+
+====================================================  =======================================
+case                                                  expected
+====================================================  =======================================
+``error_set[i]`` with a clear of flag ``i`` in one    flag ``i`` set, from 0000 and from 1111
+cycle, each flag
+``error_set[i]`` in the cycle of a clear of every     flag ``i`` set, the others clear
+flag, each flag
+a clear of flag ``i`` with no set, each flag          flag ``i`` clear, the others unchanged
+a clear of every flag with no set                     0000
+a beat that breaks the packet in the cycle of a       flag 3 set
+clear of flag 3 or of every flag
+every flag state, value of bits 4:0, ``error_set``    ``(flags & ~clears) | set``, with the
+and bad beat, with and without bits 35:5 (32,768)     bad beat in flag 3
+reset                                                 0000
+====================================================  =======================================
+
+5.3 Bad inputs
+--------------
+
+The new checks were seen to fail on the bad inputs below. Each faulty
+``ltm_config`` was a patched copy in a scratch folder, run with the errors run
+of the testbench (seed 7) and with the unit testbench. The copy in which a
+clear wins is kept as tests/cases/clear_wins.patch.
+
+======================================  =====================================  ===============================
+bad input                               errors run                             unit testbench
+======================================  =====================================  ===============================
+release 1.0 clear, bit 0 alone          fail, segment 20 gives 1111 for 1110   fail
+bits 3:0 of the word in place of 4:1    fail, segment 20 gives 1101            fail
+word bit 1 lost                         fail, segment 20 gives 1111            fail
+AND in place of OR of the clear bits    fail, segment 3 gives 0011 for 0010    fail
+clear of every flag lost                fail, segment 3 gives 0011             fail
+word bit 4 stuck at 1                   fail, segment 20 gives 0110            fail
+clear wins over a set in one cycle      pass                                   fail, 14 errors, the first a
+                                                                               set of flag 0 from 0000 that
+                                                                               leaves 0000
+``error_set`` lost                      fail, segment 1 gives 0000 for 0001    fail, as the build under
+                                                                               ``-Wall`` stops on the unused
+                                                                               input, and with that warning
+                                                                               off the checks fail
+testbench without the no-gap rule of    fail, fault beat 7933 and command      not run
+the pairs                               word 7935 four edges apart
+model with the release 1.0 command      model/test_model.py fails 10 checks    not run
+======================================  =====================================  ===============================
+
+The reversed priority passes the errors run, as expected, because no fault
+beat reaches the flags in the cycle of a command word. Only the unit testbench
+tells the two rules apart.
+
+6 Limits
 ========
 
 The following are not checked by the testbench or by the proofs of
@@ -358,4 +486,8 @@ section 2.1:
   low in the RTL,
 - table contents before the first load, which the reference model refuses to
   use,
-- more than one random seed for each run.
+- more than one random seed for each run,
+- a set and a clear of one flag in the same cycle at the ports, which no
+  traffic can produce, so the rule rests on the unit testbench alone,
+- mutants of the sign-off draw in the flag logic of release 1.1, of which
+  there are none, so the faults of section 5.3 stand in for them.
