@@ -771,12 +771,64 @@ TT       306.3 ps mean    76.0 ps   78.3 ps     45.7 ps (limit 60 ps)
 FF       245.8 ps mean    62.0 ps   61.0 ps     40.7 ps
 =======  ===============  ========  ==========  ======================
 
-The skew at SS is set by 131 registers that arrive 30 to 77 ps after the
-mean: the F1 and F2 registers of ``u_rgb_delay`` and the input registers of
-``u_ingress``. Their branches were not traced further. 98% of the registers
-lie within 388 to 442 ps, and the first routed block had 59.5 ps of skew at
-SS. Sign-off times every path with these
-arrivals, and the port registers stay within 30.2 ps of their mean.
+The skew at SS is set by 131 registers that arrive 28 to 77 ps after the
+mean, later than the 15 ps tolerance of the tree balancing. 98% of the
+registers lie within 388 to 442 ps, and the first routed block had 59.5 ps of
+skew at SS. Sign-off times every path with these arrivals, and the port
+registers stay within 30.2 ps of their mean. The branches of the late
+registers were traced with scripts/clock_branches.tcl on the release 1.0
+database (commit ef1618e) and its SPEF at SS, and are listed below by the
+clock gate above them. Levels count the buffers and clock gates from the clock
+port, and the insertion delay is split into cell delay and wire delay.
+
+============================================  =====  =================  ======  ==========  ==========
+registers                                     count  arrival            levels  cell delay  wire delay
+============================================  =====  =================  ======  ==========  ==========
+F1 of ``u_rgb_delay`` (``u_f1_gate``)         47     484.2 to 488.6 ps  17      448.7 ps    37.7 ps
+``beat_last`` (``u_ingress.u_beat_gate``)     1      466.5 ps           17      437.8 ps    28.7 ps
+``slot_rgb`` (``u_ingress.u_slot_gate``)      6      441.8 to 441.9 ps  16      410.0 ps    31.9 ps
+inputs of ``u_ingress`` (free tree)           41     441.1 to 442.4 ps  16      416.1 ps    25.5 ps
+F2 of ``u_rgb_delay`` (``u_f2_even_gate``)    36     440.4 to 441.4 ps  15      406.5 ps    34.2 ps
+every other register                          4,796  386.7 to 427.0 ps  14      383.5 ps    27.3 ps
+============================================  =====  =================  ======  ==========  ==========
+
+All the late registers lie at the RGB line memories, and their branches run
+around or over the north macro row. Each passes three to six of the repeaters
+that the 40 um rule added after the tree builder had balanced the tree,
+against two for 3,953 of the other registers, and so sits one to three levels
+deeper than the typical register. The excess is cell delay. Only 10.4 ps of
+the 75.6 ps by which F1 trails the typical register is wire, so the clock wire
+layers do not set the skew. The leaves are BUFx12 with 5 to 18 registers as
+elsewhere (8.9 on average), except the slot and beat leaves, which are
+repeaters. ``u_f1_gate`` stands among its registers in the channel between
+``u_rgb_even`` and ``u_rgb_odd``, at (41.3, 109.1) um, but hangs on
+``clkbuf_leaf_3_clk`` in the next channel east, at (97.2, 90.2) um. Its clock
+turns north into that channel and comes back west over ``u_vhist_even`` and
+``u_rgb_odd`` on a 63 um net (52 um on M6), 134 um between cell locations from
+``clkbuf_2_1__f_clk`` against 83 um straight, and reaches the gate at 399.8
+ps. The F3, F4 and entry gates of ``u_rgb_delay``, 12 to 15 um away, hang on
+the repeater ``max_length2209`` at 325.3 ps, and their registers arrive at 411
+to 412 ps on average. ``u_f2_even_gate`` hangs one buffer lower, on a BUFx12
+that gets 57.7 ps of slew from that BUFx4f repeater. The free inputs of
+``u_ingress`` (x 3 to 40 um, along the south edge of ``u_rgb_even``) and the
+``slot_rgb`` registers at the mouth of the channel are reached through two
+repeaters from buffers at x 60 and 92 um.
+
+The corrections of flow/cts.tcl left these branches as built. ``u_f1_gate``
+stands 74 um from the buffer above its driver, beyond the 40 um limit for
+moving a gate up. The tree builder's delay buffer ``delaybuf_25_clk`` (28.5
+ps) above the four late gates was never a candidate for removal, because a
+dummy inverter of the tree builder (``clkload0``) that drives no net hangs
+below it and is taken for an ungated register. The free tree is corrected as a
+whole, and its mean of 410.1 ps is on the mean. The clock tree database of the
+same build, read with the flow's estimated parasitics, already has all 131
+registers more than 15 ps late (F1 by 66.5 ps against 74.4 ps as routed). A
+later layout would place ``u_f1_gate`` beside the F3, F4 and entry gates and
+clock it and ``u_f2_even_gate`` from ``max_length2209``. By the arrivals at
+those gates this takes 74.5 ps off F1 and 38.0 ps off F2, an estimate that
+leaves out the added load on the repeater. The removal of delay buffers would
+skip the tree builder's dummy loads, and the west end of the free tree and the
+``slot_rgb`` registers would get a branch buffer near them.
 
 9 RTL freeze
 ============
@@ -799,3 +851,10 @@ die                             183.82 x 146.88 um (1.2515 : 1)
 
 The core follows from (4,438.5 + 8,921.6) / 0.53 = 25,208 um2 at 1.25 : 1,
 rounded to whole steps of 2.16 um in height and 0.432 um in width.
+
+The planned size of the block is 28,772 cells, the synthesized count of the
+frozen RTL at ``HTAPS`` = 21 (runs/2026-12-25_sizing.rst). It replaces the
+first estimate of about 50,000 cells, which counted about 5,800 scan flops and
+44,000 other cells where the RTL needs 4,927 flops and about 23,800 other
+cells. ``HTAPS`` = 21 is the largest accepted value, so no setting of the RTL
+reaches the first estimate.
