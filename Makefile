@@ -15,8 +15,10 @@ export TMPDIR    ?= /tmp
 # Physical design flow
 # ============================================================================
 
+# Every stage repeats exactly at a fixed thread count, and the released
+# databases were built at ten threads, so that is the default.
 export FLOW_DIR  ?= build/flow
-export THREADS   ?= 8
+export THREADS   ?= 10
 export HTAPS     ?=
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -53,9 +55,8 @@ $(1): $(call db,$(1))
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
-.PHONY: flow $(STAGES) eco
+.PHONY: flow $(STAGES)
 flow: place
-eco: final
 
 # ----------------------------------------------------------------------------
 # Stage recipes
@@ -83,11 +84,71 @@ $(FLOW_DIR)/%/prase_ltm.odb: $(FLOW_DIR)/%/inputs.sha256
 	rm -f $(FLOW_DIR)/$*/runtime.txt
 	$(call TIMED,$*,$*) $(OPENROAD) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*/$*.log
 
+# ============================================================================
+# Release 1.0 base and the functional ECO of release 1.1
+# ============================================================================
+
+# The base is the routed 1.0 block, rebuilt in its own folder from rtl/ with
+# the RTL change taken back out, by the same flow at the release's thread
+# count. The ECO copies the changed cones into it and reads only its final
+# database.
+RELEASE_THREADS := 10
+BASE_DIR        := build/base
+BASE_PATCH      := flow/base/rtl_1.1.patch
+BASE_RECORD     := flow/base/release_1.0.sha256
+BASE_RTL        := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
+ECO_DIR         := build/eco
+FINAL_DIR       := $(ECO_DIR)/final
+FINAL_DB        := $(FINAL_DIR)/prase_ltm.odb
+OPENROAD_PY     := openroad -python -no_splash -exit
+ECO_TIMED        = /usr/bin/time -a -f "$(1) %e s %M kB" -o $(ECO_DIR)/runtime.txt
+
+.PHONY: base base-rtl base-check eco
+
+base-rtl:
+	rm -rf $(BASE_DIR)/rtl.new
+	mkdir -p $(BASE_DIR)/rtl.new
+	cp rtl/*.sv $(BASE_DIR)/rtl.new/
+	patch -s -R -p2 -d $(BASE_DIR)/rtl.new < $(BASE_PATCH)
+	rm -rf $(BASE_DIR)/rtl
+	mv $(BASE_DIR)/rtl.new $(BASE_DIR)/rtl
+
+base: base-rtl
+	$(MAKE) final FLOW_DIR=$(BASE_DIR) RTL_FILES="$(BASE_RTL)" THREADS=$(RELEASE_THREADS)
+
+base-check: base
+	flow/check_base.sh $(BASE_DIR)/final/prase_ltm.def $(BASE_RECORD)
+
+eco_inputs := flow/eco_netlist.py flow/eco_compare.py flow/eco_patch.py flow/eco_place.tcl \
+              flow/eco_route.sh flow/eco_route.tcl flow/eco_splice.py flow/eco_drc.tcl \
+              flow/eco_finish.tcl flow/gds.py \
+              $(BASE_DIR)/final/prase_ltm.def $(BASE_DIR)/synth/prase_ltm.v $(FLOW_DIR)/synth/prase_ltm.v
+
+eco: $(FINAL_DB)
+
+$(ECO_DIR)/inputs.sha256: FORCE base-check $(call db,synth)
+	@flow/stamp.sh $@ $(FLOW_COMMON) $(eco_inputs)
+
+$(FINAL_DB): $(ECO_DIR)/inputs.sha256
+	rm -rf $(ECO_DIR)/compare $(ECO_DIR)/patch $(ECO_DIR)/verify $(FINAL_DIR) $(ECO_DIR)/runtime.txt
+	mkdir -p $(ECO_DIR)
+	$(call ECO_TIMED,compare) $(OPENROAD_PY) flow/eco_compare.py $(BASE_DIR)/synth/prase_ltm.odb \
+	    $(call db,synth) $(FLOW_DIR)/lib $(ECO_DIR)/compare 2>&1 | tee $(ECO_DIR)/compare.log
+	$(call ECO_TIMED,patch) $(OPENROAD_PY) flow/eco_patch.py $(BASE_DIR)/final/prase_ltm.odb \
+	    $(call db,synth) $(ECO_DIR)/compare/changed.txt $(FLOW_DIR)/lib $(ECO_DIR)/patch 2>&1 | tee $(ECO_DIR)/patch.log
+	ECO_DIR=$(ECO_DIR)/patch $(call ECO_TIMED,place) $(OPENROAD) flow/eco_place.tcl 2>&1 | tee $(ECO_DIR)/place.log
+	$(call ECO_TIMED,verify) $(OPENROAD_PY) flow/eco_compare.py $(ECO_DIR)/patch/placed.odb \
+	    $(call db,synth) $(FLOW_DIR)/lib $(ECO_DIR)/verify --equal 2>&1 | tee $(ECO_DIR)/verify.log
+	$(call ECO_TIMED,route) flow/eco_route.sh $(ECO_DIR)/patch $(BASE_DIR)/final/prase_ltm.def 2>&1 | tee $(ECO_DIR)/route.log
+	ECO_DIR=$(ECO_DIR)/patch FINAL_DIR=$(FINAL_DIR) $(call ECO_TIMED,finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_DIR)/finish.log
+	$(call ECO_TIMED,gds) klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/prase_ltm.def \
+	    -rd gds_file=$(FINAL_DIR)/prase_ltm.gds 2>&1 | tee $(ECO_DIR)/gds.log
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-.PHONY: flow-check early image image-route
+.PHONY: flow-check final-check early image image-route
 
 # Floorplan and scan targets held against the placed database
 flow-check: $(call db,place)
@@ -95,6 +156,17 @@ flow-check: $(call db,place)
 	    CHECK_STAGE=$$stage CHECK_DB=$(FLOW_DIR)/$$stage/prase_ltm.odb CHECK_SETTINGS=flow/settings.tcl \
 	        $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/$$stage/check_floorplan.log; \
 	done
+
+# The same targets held against the base floorplan and the patched block
+final-check: $(FINAL_DB)
+	mkdir -p $(REPORT_DIR)
+	status=0; \
+	for stage in floorplan final; do \
+	    database=$$([[ $$stage == final ]] && echo $(FINAL_DB) || echo $(BASE_DIR)/floorplan/prase_ltm.odb); \
+	    CHECK_STAGE=$$stage CHECK_DB=$$database CHECK_SETTINGS=flow/settings.tcl \
+	        $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORT_DIR)/check_$$stage.log || status=1; \
+	done; \
+	exit $$status
 
 early: $(call db,place)
 	signoff run signoff/prase_ltm.toml --early $(call db,place) --out build/signoff_early
@@ -113,9 +185,9 @@ image-route: $(call db,route)
 
 .PHONY: clock-report stage-slack cell-mix
 
-REPORT_DIR := $(FLOW_DIR)/reports
+REPORT_DIR := $(ECO_DIR)/reports
 
-clock-report: $(call db,final)
+clock-report: $(FINAL_DB)
 	mkdir -p $(REPORT_DIR)
 	status=0; \
 	for mode in func shift; do \
@@ -124,19 +196,20 @@ clock-report: $(call db,final)
 	            2>&1 | tee $(REPORT_DIR)/clock_$${mode}_$$corner.log || status=1; \
 	    done; \
 	done; \
-	scripts/clock_layers.py $(FLOW_DIR)/final/prase_ltm.def $(REPORT_DIR)/clock_layers.txt || status=1; \
+	scripts/clock_layers.py $(FINAL_DIR)/prase_ltm.def $(REPORT_DIR)/clock_layers.txt || status=1; \
 	exit $$status
 
-stage-slack: $(call db,final)
+stage-slack: $(FINAL_DB)
 	mkdir -p $(REPORT_DIR)
 	REPORT_DB=$< REPORT_FILE=$(REPORT_DIR)/stage_slack.txt $(OPENROAD) scripts/stage_slack.tcl \
 	    2>&1 | tee $(REPORT_DIR)/stage_slack.log
 
-cell-mix: $(call db,place) $(call db,final)
+cell-mix: $(FINAL_DB)
 	mkdir -p $(REPORT_DIR)
 	status=0; \
 	for stage in place final; do \
-	    REPORT_DB=$(FLOW_DIR)/$$stage/prase_ltm.odb REPORT_FILE=$(REPORT_DIR)/cell_mix_$$stage.txt \
+	    database=$$([[ $$stage == final ]] && echo $(FINAL_DB) || echo $(BASE_DIR)/place/prase_ltm.odb); \
+	    REPORT_DB=$$database REPORT_FILE=$(REPORT_DIR)/cell_mix_$$stage.txt \
 	        $(OPENROAD) scripts/cell_mix.tcl 2>&1 | tee $(REPORT_DIR)/cell_mix_$$stage.log || status=1; \
 	done; \
 	exit $$status
@@ -147,22 +220,25 @@ cell-mix: $(call db,place) $(call db,final)
 
 .PHONY: views
 
-VIEW_DIR    := $(FLOW_DIR)/views
+VIEW_DIR    := $(ECO_DIR)/views
 VIEW_FILES  := prase_ltm.lef prase_ltm_func.sdc prase_ltm_shift.sdc \
                prase_ltm_ss.lib prase_ltm_tt.lib prase_ltm_ff.lib \
                prase_ltm.v prase_ltm.spef prase_ltm.gds
 
 # The first run writes the abstract and the constraints, and each Liberty
 # run reads the functional SDC back from it.
-views: $(call db,final)
+VIEW_TIMED   = /usr/bin/time -a -f "$(1) %e s %M kB" -o $(VIEW_DIR)/runtime.txt
+VIEW_ENV    := FINAL_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR)
+
+views: $(FINAL_DB)
 	mkdir -p $(VIEW_DIR)
 	rm -f $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/runtime.txt
-	$(call TIMED,abstract,views) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views.log
+	$(VIEW_ENV) $(call VIEW_TIMED,abstract) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views.log
 	for corner in ss tt ff; do \
-	    CORNER=$$corner $(call TIMED,liberty_$$corner,views) $(OPENROAD) flow/views.tcl \
+	    CORNER=$$corner $(VIEW_ENV) $(call VIEW_TIMED,liberty_$$corner) $(OPENROAD) flow/views.tcl \
 	        2>&1 | tee $(VIEW_DIR)/views_$$corner.log; \
 	done
-	cp $(FLOW_DIR)/final/prase_ltm.v $(FLOW_DIR)/final/prase_ltm.spef $(FLOW_DIR)/final/prase_ltm.gds $(VIEW_DIR)/
+	cp $(FINAL_DIR)/prase_ltm.v $(FINAL_DIR)/prase_ltm.spef $(FINAL_DIR)/prase_ltm.gds $(VIEW_DIR)/
 	status=0; \
 	for file in $(VIEW_FILES); do \
 	    if [[ ! -s $(VIEW_DIR)/$$file ]]; then \
@@ -179,7 +255,7 @@ views: $(call db,final)
 .PHONY: integration-tables
 
 SIGNOFF_DIR ?= build/signoff/full
-TABLES_ENV   = TABLES_DB=$(call db,final) TABLES_VIEWS=$(VIEW_DIR)
+TABLES_ENV   = TABLES_DB=$(FINAL_DB) TABLES_VIEWS=$(VIEW_DIR)
 
 # Each corner is timed in a run of its own, as for the Liberty models, and a
 # last run writes the tables. Power and drop come from the sign-off run, which
@@ -221,7 +297,7 @@ ci:
 
 .PHONY: scan-flush
 
-SCAN_FLUSH_DB ?= $(call db,final)
+SCAN_FLUSH_DB ?= $(FINAL_DB)
 
 # The database is no prerequisite, so this target never starts a flow stage.
 # The flush fails when the database is missing.
@@ -234,15 +310,18 @@ scan-flush:
 
 .PHONY: signoff signoff-run
 
-# The layout paths in the configuration follow FLOW_DIR through its variable.
-signoff-run: $(call db,final)
-	signoff run signoff/prase_ltm.toml -D flow=$(FLOW_DIR) -j $(THREADS) --out build/signoff/full
+# The layout paths in the configuration follow the folders through its variables.
+SIGNOFF_VARS := -D flow=$(FLOW_DIR) -D base=$(BASE_DIR) -D eco=$(ECO_DIR)
 
-# From a clean checkout every stage is built to GDS first. Every check then
-# runs, even after another has failed, and the target fails if any did.
-signoff: $(call db,final)
+signoff-run: $(FINAL_DB)
+	signoff run signoff/prase_ltm.toml $(SIGNOFF_VARS) -j $(THREADS) --out build/signoff/full
+
+# From a clean checkout the base is rebuilt to GDS, matched against the
+# release and patched first. Every check then runs, even after another has
+# failed, and the target fails if any did.
+signoff: $(FINAL_DB)
 	status=0; \
-	for target in signoff-run views flow-check clock-report stage-slack cell-mix scan-flush xcheck; do \
+	for target in signoff-run views final-check clock-report stage-slack cell-mix scan-flush xcheck; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -7,9 +7,10 @@ source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $threads
 
-set view_dir [file join $flow_dir views]
-set final_db $flow_dir/final/$design.odb
-set spef     $flow_dir/final/$design.spef
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "$flow_dir/final"}]
+set view_dir  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$flow_dir/views"}]
+set final_db  $final_dir/$design.odb
+set spef      $final_dir/$design.spef
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 foreach input [list $final_db $spef] {
     if {![file readable $input]} {

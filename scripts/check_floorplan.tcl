@@ -40,7 +40,7 @@ foreach name {CHECK_SETTINGS CHECK_DB CHECK_STAGE} {
     if {![info exists ::env($name)]} { unreadable "\$$name" }
 }
 set stage $::env(CHECK_STAGE)
-if {$stage ni {floorplan place}} { unreadable "stage $stage" }
+if {$stage ni {floorplan place final}} { unreadable "stage $stage" }
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
 if {[catch {source $::env(CHECK_SETTINGS)} message]} { unreadable "$::env(CHECK_SETTINGS): $message" }
 foreach name {utilization aspect_ratio signal_layers reserved_layer reserved_period reserved_phase
@@ -80,6 +80,7 @@ set taps   0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
         set macros [expr {$macros + $size}]
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
@@ -249,8 +250,19 @@ set top [[$tech findLayer [lindex [split $target_layers -] 1]] getRoutingLevel]
 set high 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} { incr high; break }
+    set wire [$net getWire]
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        set opcode [expr {[$wire getOpcode $index] & 0x0f}]
+        if {$opcode in {0 1 13}} {
+            set level [[odb::dbTechLayer_getTechLayer $tech [$wire getData $index]] getRoutingLevel]
+        } elseif {$opcode == 8} {
+            set level [[[odb::dbTechVia_getTechVia $tech [$wire getData $index]] getTopLayer] getRoutingLevel]
+        } elseif {$opcode == 7} {
+            set level [[[odb::dbVia_getVia $block [$wire getData $index]] getTopLayer] getRoutingLevel]
+        } else {
+            continue
+        }
+        if {$level > $top} { incr high; break }
     }
 }
 verdict [expr {$high == 0}] routing/top_layer "$high signal net(s) above [lindex [split $target_layers -] 1]"
@@ -293,7 +305,7 @@ proc reaches_port {net port} {
 
 # Placement may resize a scan flop or change its flavour, so every SDFH counts.
 set scan_family [regsub {x[0-9].*$} $scan_flop {*}]
-if {$stage eq "place"} {
+if {$stage in {place final}} {
     set total 0
     foreach inst [$block getInsts] {
         if {[string match $scan_family [[$inst getMaster] getName]]} { incr total }

@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco_route.sh
+# Held-wire route of the changed nets until the router's DRC is clean
+# ============================================================================
+
+# Run as: flow/eco_route.sh ECO_DIR BASE_DEF
+#
+# The router does not hold its new wires to the corner spacing of the held
+# special wires, so its own checker is run on each spliced DEF as well, in the
+# box of every net routed so far, and compared with the same box of the base.
+# Each new marker's nets are routed again in the next round, on the last
+# round's DEF with every other wire held, for at most five rounds.
+
+set -euo pipefail
+
+eco_dir=$1
+base_def=$2
+openroad="openroad -no_init -no_splash -threads ${THREADS:-10} -exit"
+rounds=5
+
+rm -rf "$eco_dir"/round_* "$eco_dir/routed.def" "$eco_dir/rerouted_nets.txt"
+cp "$eco_dir/changed_nets.txt" "$eco_dir/rerouted_nets.txt"
+previous=$eco_dir/placed.def
+list=$eco_dir/changed_nets.txt
+
+for round in $(seq 1 $rounds); do
+    work=$eco_dir/round_$round
+    mkdir -p "$work"
+    ln -s "$(realpath "$previous")" "$work/placed.def"
+    cp "$list" "$work/changed_nets.txt"
+    ECO_DIR=$work $openroad flow/eco_route.tcl 2>&1 | tee "$work/route.log"
+
+    DRC_DEF=$work/routed.def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_OUT=$work/drc_routed.rpt \
+        $openroad flow/eco_drc.tcl 2>&1 | tee "$work/drc_routed.log"
+    DRC_DEF=$base_def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_BOX=$work/drc_box.txt \
+        DRC_OUT=$work/drc_base.rpt $openroad flow/eco_drc.tcl 2>&1 | tee "$work/drc_base.log"
+
+    status=0
+    python3 - "$eco_dir" "$work" <<'PYTHON' || status=$?
+import re
+import sys
+
+eco_dir, work = sys.argv[1:3]
+
+
+def markers(path):
+    text = open(path).read()
+    found = set()
+    for block in re.split(r"^(?=violation type:)", text, flags=re.M):
+        if not block.startswith("violation type:"):
+            continue
+        kind = re.search(r"^violation type: (.+)$", block, re.M)
+        sources = re.search(r"^\s*srcs: (.*)$", block, re.M)
+        place = re.search(r"^\s*bbox = (.+)$", block, re.M)
+        if not (kind and sources and place):
+            sys.exit("eco_route: unreadable marker in %s: %s" % (path, block[:80]))
+        found.add((kind.group(1).strip(), place.group(1).strip(), tuple(sorted(sources.group(1).split()))))
+    return found
+
+
+new = markers(work + "/drc_routed.rpt") - markers(work + "/drc_base.rpt")
+for kind, place, sources in sorted(new):
+    print("eco_route: new marker %s at %s, %s" % (kind, place, " ".join(sources)))
+if not new:
+    print("eco_route: no new marker around the routed nets")
+    sys.exit(0)
+nets = sorted({source[4:] for _, _, sources in new for source in sources if source.startswith("net:")})
+if any(not any(source.startswith("net:") for source in sources) for _, _, sources in new):
+    print("eco_route: a new marker names no net")
+    sys.exit(1)
+rerouted = [line.strip() for line in open(eco_dir + "/rerouted_nets.txt") if line.strip()]
+with open(eco_dir + "/rerouted_nets.txt", "a") as handle:
+    handle.writelines(name + "\n" for name in nets if name not in rerouted)
+with open(work + "/next_nets.txt", "w") as handle:
+    handle.writelines(name + "\n" for name in nets)
+print("eco_route: %d nets go to the next round: %s" % (len(nets), " ".join(nets)))
+sys.exit(2)
+PYTHON
+
+    case $status in
+        0)
+            cp "$work/routed.def" "$eco_dir/routed.def"
+            echo "eco_route: clean after $round round(s), $(wc -l < "$eco_dir/rerouted_nets.txt") nets routed"
+            exit 0
+            ;;
+        2)
+            previous=$work/routed.def
+            list=$work/next_nets.txt
+            ;;
+        *)
+            exit 1
+            ;;
+    esac
+done
+
+echo "eco_route: markers are left after $rounds rounds"
+exit 1
