@@ -10,14 +10,14 @@
 # special wires, so its own checker is run on each spliced DEF as well, in the
 # box of every net routed so far, and compared with the same box of the base.
 # Each new marker's nets are routed again in the next round, on the last
-# round's DEF with every other wire held, for at most five rounds.
+# round's DEF with every other wire held, for at most six rounds.
 
 set -euo pipefail
 
 eco_dir=$1
 base_def=$2
 openroad="openroad -no_init -no_splash -threads ${THREADS:-10} -exit"
-rounds=5
+rounds=6
 
 rm -rf "$eco_dir"/round_* "$eco_dir/routed.def" "$eco_dir/rerouted_nets.txt"
 cp "$eco_dir/changed_nets.txt" "$eco_dir/rerouted_nets.txt"
@@ -29,19 +29,27 @@ for round in $(seq 1 $rounds); do
     mkdir -p "$work"
     ln -s "$(realpath "$previous")" "$work/placed.def"
     cp "$list" "$work/changed_nets.txt"
-    ECO_DIR=$work $openroad flow/eco_route.tcl 2>&1 | tee "$work/route.log"
 
-    DRC_DEF=$work/routed.def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_OUT=$work/drc_routed.rpt \
-        $openroad flow/eco_drc.tcl 2>&1 | tee "$work/drc_routed.log"
-    DRC_DEF=$base_def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_BOX=$work/drc_box.txt \
-        DRC_OUT=$work/drc_base.rpt $openroad flow/eco_drc.tcl 2>&1 | tee "$work/drc_base.log"
+    # A route that the router leaves with markers on held wires is tried
+    # again from the same DEF with those nets released
+    if ECO_DIR=$work $openroad flow/eco_route.tcl 2>&1 | tee "$work/route.log"; then
+        DRC_DEF=$work/routed.def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_OUT=$work/drc_routed.rpt \
+            $openroad flow/eco_drc.tcl 2>&1 | tee "$work/drc_routed.log"
+        DRC_DEF=$base_def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_BOX=$work/drc_box.txt \
+            DRC_OUT=$work/drc_base.rpt $openroad flow/eco_drc.tcl 2>&1 | tee "$work/drc_base.log"
+        mode=check
+    elif [[ -s $work/drc.rpt ]]; then
+        mode=router
+    else
+        exit 1
+    fi
 
     status=0
-    python3 - "$eco_dir" "$work" <<'PYTHON' || status=$?
+    python3 - "$mode" "$eco_dir" "$work" <<'PYTHON' || status=$?
 import re
 import sys
 
-eco_dir, work = sys.argv[1:3]
+mode, eco_dir, work = sys.argv[1:4]
 
 
 def markers(path):
@@ -59,22 +67,38 @@ def markers(path):
     return found
 
 
-new = markers(work + "/drc_routed.rpt") - markers(work + "/drc_base.rpt")
-for kind, place, sources in sorted(new):
-    print("eco_route: new marker %s at %s, %s" % (kind, place, " ".join(sources)))
-if not new:
-    print("eco_route: no new marker around the routed nets")
-    sys.exit(0)
-nets = sorted({source[4:] for _, _, sources in new for source in sources if source.startswith("net:")})
-if any(not any(source.startswith("net:") for source in sources) for _, _, sources in new):
-    print("eco_route: a new marker names no net")
+def nets_of(found):
+    return {source[4:] for _, _, sources in found for source in sources if source.startswith("net:")}
+
+
+listed = [line.strip() for line in open(work + "/changed_nets.txt") if line.strip()]
+if mode == "check":
+    found = markers(work + "/drc_routed.rpt") - markers(work + "/drc_base.rpt")
+    if not found:
+        print("eco_route: no new marker around the routed nets")
+        sys.exit(0)
+    label = "new marker"
+    following = sorted(nets_of(found))
+else:
+    found = markers(work + "/drc.rpt")
+    label = "router marker"
+    held = nets_of(found) - set(listed)
+    if not held:
+        print("eco_route: the router left %d markers between listed nets" % len(found))
+        sys.exit(1)
+    following = listed + sorted(held)
+for kind, place, sources in sorted(found):
+    print("eco_route: %s %s at %s, %s" % (label, kind, place, " ".join(sources)))
+if any(not any(source.startswith("net:") for source in sources) for _, _, sources in found):
+    print("eco_route: a marker names no net")
     sys.exit(1)
+
 rerouted = [line.strip() for line in open(eco_dir + "/rerouted_nets.txt") if line.strip()]
 with open(eco_dir + "/rerouted_nets.txt", "a") as handle:
-    handle.writelines(name + "\n" for name in nets if name not in rerouted)
+    handle.writelines(name + "\n" for name in following if name not in rerouted)
 with open(work + "/next_nets.txt", "w") as handle:
-    handle.writelines(name + "\n" for name in nets)
-print("eco_route: %d nets go to the next round: %s" % (len(nets), " ".join(nets)))
+    handle.writelines(name + "\n" for name in following)
+print("eco_route: %d nets go to the next round: %s" % (len(following), " ".join(following)))
 sys.exit(2)
 PYTHON
 
@@ -85,7 +109,9 @@ PYTHON
             exit 0
             ;;
         2)
-            previous=$work/routed.def
+            if [[ $mode == check ]]; then
+                previous=$work/routed.def
+            fi
             list=$work/next_nets.txt
             ;;
         *)
