@@ -9,15 +9,16 @@
 # The router does not hold its new wires to the corner spacing of the held
 # special wires, so its own checker is run on each spliced DEF as well, in the
 # box of every net routed so far, and compared with the same box of the base.
-# Each new marker's nets are routed again in the next round, on the last
-# round's DEF with every other wire held, for at most six rounds.
+# A new marker's routed net is routed again in the next round, with another
+# seed, on the last round's DEF with every other wire held. Held nets are
+# released only where the router leaves markers on them. Ten rounds at most.
 
 set -euo pipefail
 
 eco_dir=$1
 base_def=$2
 openroad="openroad -no_init -no_splash -threads ${THREADS:-10} -exit"
-rounds=6
+rounds=10
 
 rm -rf "$eco_dir"/round_* "$eco_dir/routed.def" "$eco_dir/rerouted_nets.txt"
 cp "$eco_dir/changed_nets.txt" "$eco_dir/rerouted_nets.txt"
@@ -32,7 +33,7 @@ for round in $(seq 1 $rounds); do
 
     # A route that the router leaves with markers on held wires is tried
     # again from the same DEF with those nets released
-    if ECO_DIR=$work $openroad flow/eco_route.tcl 2>&1 | tee "$work/route.log"; then
+    if ECO_DIR=$work ECO_SEED=$((round - 1)) $openroad flow/eco_route.tcl 2>&1 | tee "$work/route.log"; then
         DRC_DEF=$work/routed.def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_OUT=$work/drc_routed.rpt \
             $openroad flow/eco_drc.tcl 2>&1 | tee "$work/drc_routed.log"
         DRC_DEF=$base_def DRC_NETS=$eco_dir/rerouted_nets.txt DRC_BOX=$work/drc_box.txt \
@@ -78,7 +79,8 @@ if mode == "check":
         print("eco_route: no new marker around the routed nets")
         sys.exit(0)
     label = "new marker"
-    following = sorted(nets_of(found))
+    rerouted = {line.strip() for line in open(eco_dir + "/rerouted_nets.txt") if line.strip()}
+    following = sorted(nets_of(found) & rerouted) or sorted(nets_of(found))
 else:
     found = markers(work + "/drc.rpt")
     label = "router marker"

@@ -192,7 +192,13 @@ foreach {layer adjustment} $route_adjustments {
 # ----------------------------------------------------------------------------
 
 global_route -congestion_report_file $eco_dir/congestion.rpt -verbose
-detailed_route -droute_end_iter $route_end_iter -output_drc $drc_report -verbose 1
+# A later round may draw another seed, so that the router does not repeat a
+# route that met a held wire
+set seed_args {}
+if {[info exists ::env(ECO_SEED)] && $::env(ECO_SEED) ne ""} {
+    set seed_args [list -or_seed $::env(ECO_SEED)]
+}
+detailed_route -droute_end_iter $route_end_iter -output_drc $drc_report -verbose 1 {*}$seed_args
 
 set open {}
 foreach net $changed {
