@@ -9,9 +9,11 @@
 # The router does not hold its new wires to the corner spacing of the held
 # special wires, so its own checker is run on each spliced DEF as well, in the
 # box of every net routed so far, and compared with the same box of the base.
-# A new marker's routed net is routed again in the next round, with another
-# seed, on the last round's DEF with every other wire held. Held nets are
-# released only where the router leaves markers on them. Ten rounds at most.
+# Both nets of each new marker are routed again in the next round, with the
+# next seed, on the last round's DEF with every other wire held; from the
+# fourth round on, so are the signal nets within 0.15 um of the marker. Nets
+# that the router leaves with markers are released in the same way. Ten rounds
+# at most.
 
 set -euo pipefail
 
@@ -46,11 +48,11 @@ for round in $(seq 1 $rounds); do
     fi
 
     status=0
-    python3 - "$mode" "$eco_dir" "$work" <<'PYTHON' || status=$?
+    python3 - "$mode" "$eco_dir" "$work" "$round" <<'PYTHON' || status=$?
 import re
 import sys
 
-mode, eco_dir, work = sys.argv[1:4]
+mode, eco_dir, work, round_number = sys.argv[1:5]
 
 
 def markers(path):
@@ -72,6 +74,54 @@ def nets_of(found):
     return {source[4:] for _, _, sources in found for source in sources if source.startswith("net:")}
 
 
+# Signal nets whose wires pass within the margin of a marker. Clock nets stay
+# held unless a marker names them.
+def nets_near(def_path, found, margin_um):
+    boxes = []
+    for _, place, _ in found:
+        numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*", place)[:4]]
+        boxes.append((min(numbers[0], numbers[2]) - margin_um, min(numbers[1], numbers[3]) - margin_um,
+                      max(numbers[0], numbers[2]) + margin_um, max(numbers[1], numbers[3]) + margin_um))
+    text = open(def_path).read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start, end = text.index("\nNETS "), text.index("\nEND NETS")
+    near = set()
+    for entry in text[start:end].split("\n    - ")[1:]:
+        name = entry.split(None, 1)[0]
+        if "+ USE CLOCK" in entry:
+            continue
+        tokens = entry.replace("(", " ( ").replace(")", " ) ").split()
+        last = None
+        skip = False
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+                last = None
+            elif token == "RECT":
+                skip = True
+            elif token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                index = close
+                if skip:
+                    skip = False
+                elif len(values) in (2, 3) and all(re.fullmatch(r"-?\d+|\*", value) for value in values[:2]):
+                    if last is None and "*" in values[:2]:
+                        index += 1
+                        continue
+                    x = float(values[0]) / scale if values[0] != "*" else last[0]
+                    y = float(values[1]) / scale if values[1] != "*" else last[1]
+                    other = last if last is not None else (x, y)
+                    if any(min(x, other[0]) <= box[2] and max(x, other[0]) >= box[0] and
+                           min(y, other[1]) <= box[3] and max(y, other[1]) >= box[1] for box in boxes):
+                        near.add(name)
+                        break
+                    last = (x, y)
+            index += 1
+    return near
+
+
 listed = [line.strip() for line in open(work + "/changed_nets.txt") if line.strip()]
 if mode == "check":
     found = markers(work + "/drc_routed.rpt") - markers(work + "/drc_base.rpt")
@@ -79,8 +129,10 @@ if mode == "check":
         print("eco_route: no new marker around the routed nets")
         sys.exit(0)
     label = "new marker"
-    rerouted = {line.strip() for line in open(eco_dir + "/rerouted_nets.txt") if line.strip()}
-    following = sorted(nets_of(found) & rerouted) or sorted(nets_of(found))
+    following = nets_of(found)
+    if int(round_number) > 3:
+        following |= nets_near(work + "/routed.def", found, 0.15)
+    following = sorted(following)
 else:
     found = markers(work + "/drc.rpt")
     label = "router marker"
