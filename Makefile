@@ -88,33 +88,42 @@ $(FLOW_DIR)/%/prase_ltm.odb: $(FLOW_DIR)/%/inputs.sha256
 # Release 1.0 base and the functional ECO of release 1.1
 # ============================================================================
 
-# The base is the routed 1.0 block, rebuilt in its own folder from rtl/ with
-# the RTL change taken back out, by the same flow at the release's thread
-# count. The ECO copies the changed cones into it and reads only its final
-# database.
+# The base is the routed 1.0 block, rebuilt by the same flow at the release's
+# thread count from a copy of the sources with the RTL change taken back out.
+# The copy is built as the release was, by a make of its own with the default
+# folders, since a nested make with other folders and file lists on its command
+# line gave another result in the clock tree stage's mirroring. The ECO copies
+# the changed cones into the base and reads only its final database.
 RELEASE_THREADS := 10
-BASE_DIR        := build/base
+BASE_SRC        := build/base/src
+BASE_DIR        := $(BASE_SRC)/build/flow
 BASE_PATCH      := flow/base/rtl_1.1.patch
 BASE_RECORD     := flow/base/release_1.0.sha256
-BASE_RTL        := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
+BASE_SOURCES    := Makefile design.json flow constraints rtl model/cases.mk tb/verify.mk
 ECO_DIR         := build/eco
 FINAL_DIR       := $(ECO_DIR)/final
 FINAL_DB        := $(FINAL_DIR)/prase_ltm.odb
 OPENROAD_PY     := openroad -python -no_splash -exit
 ECO_TIMED        = /usr/bin/time -a -f "$(1) %e s %M kB" -o $(ECO_DIR)/runtime.txt
 
-.PHONY: base base-rtl base-check eco
+.PHONY: base base-src base-check eco
 
-base-rtl:
-	rm -rf $(BASE_DIR)/rtl.new
-	mkdir -p $(BASE_DIR)/rtl.new
-	cp rtl/*.sv $(BASE_DIR)/rtl.new/
-	patch -s -R -p2 -d $(BASE_DIR)/rtl.new < $(BASE_PATCH)
-	rm -rf $(BASE_DIR)/rtl
-	mv $(BASE_DIR)/rtl.new $(BASE_DIR)/rtl
+# Only the sources are renewed, so the base's own build folder and its stamps
+# stay in place
+base-src:
+	rm -rf $(BASE_SRC).new
+	mkdir -p $(BASE_SRC).new $(BASE_SRC)
+	cp -r --parents $(BASE_SOURCES) $(BASE_SRC).new/
+	patch -s -R -p1 -d $(BASE_SRC).new < $(BASE_PATCH)
+	for item in $(sort $(dir $(BASE_SOURCES)) $(BASE_SOURCES)); do \
+	    [[ $$item == ./ ]] || rm -rf $(BASE_SRC)/$$item; \
+	done
+	cp -r $(BASE_SRC).new/. $(BASE_SRC)/
+	rm -rf $(BASE_SRC).new
 
-base: base-rtl
-	$(MAKE) final FLOW_DIR=$(BASE_DIR) RTL_FILES="$(BASE_RTL)" THREADS=$(RELEASE_THREADS)
+base: base-src
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u FLOW_DIR -u RTL_FILES -u HTAPS \
+	    $(MAKE) final THREADS=$(RELEASE_THREADS)
 
 base-check: base
 	flow/check_base.sh $(BASE_DIR)/final/prase_ltm.def $(BASE_RECORD)
