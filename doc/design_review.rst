@@ -136,8 +136,10 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        on this block, and moves nets that the change does not touch.
      - serious
      - The changed nets are routed with every other net held.
-     - runs/eco_1.1.rst (nets rerouted, markers, FF hold), and the full
-       sign-off run
+     - runs/eco_1.1.rst: the first routing round held every other net, and
+       its sign-off run found 65 nets rerouted and +4.4 ps of FF hold, but six
+       corner-spacing markers against held wires, which the router does not
+       see and later rounds did not clear (open)
    * - E2
      - Running the 1.0 final stage again on the patched database either loses
        the patch or writes over the base.
@@ -145,8 +147,10 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - The ECO is a stage of its own with its own folder. Repair is limited to
        swaps between like cells, with the base cells locked. The views and the
        project's own scripts read the ECO database.
-     - runs/eco_1.1.rst, and ``make signoff`` from a clean checkout with
-       frozen passing
+     - runs/eco_1.1.rst: frozen passed on the first-round database with 0
+       cells moved or resized, and the views and own scripts read the ECO
+       database; ``make signoff`` from a clean checkout stops in the ECO route
+       (open)
    * - E3
      - A fault and a clear of one ``status_error`` bit in the same cycle cannot
        be driven from the ports, so the top testbench cannot show which wins.
@@ -166,12 +170,14 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - serious
      - The base is built in its own folder from rtl/, with the committed RTL
        difference applied in reverse.
-     - runs/eco_1.1.rst, and a clean-checkout ``make signoff`` that leaves both
-       the base and the ECO folders
+     - runs/eco_1.1.rst: the base folder (build/base/src) and the ECO folder
+       (build/eco) are separate, and the sign-off configuration names the 1.1
+       netlist; a clean-checkout ``make signoff`` has not completed (open)
    * - E5
      - Nothing checks that the rebuilt base is the released database.
      - serious
      - Before it is patched, the base is compared with a committed fingerprint
        of the released DEF.
-     - runs/eco_1.1.rst (the fingerprint comparison, seen to fail once on a
-       changed DEF)
+     - runs/eco_1.1.rst: flow/check_base.sh was seen to fail on a changed DEF,
+       and stopped a rebuilt base that mirrored one cell fewer in the clock
+       tree stage

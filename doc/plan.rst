@@ -858,3 +858,68 @@ first estimate of about 50,000 cells, which counted about 5,800 scan flops and
 44,000 other cells where the RTL needs 4,927 flops and about 23,800 other
 cells. ``HTAPS`` = 21 is the largest accepted value, so no setting of the RTL
 reaches the first estimate.
+
+10 Release 1.1
+==============
+
+Release 1.1 changes one register. The command word (target 0, address 2)
+clears ``status_error`` bit by bit as well as all at once (doc/interface.rst,
+section 4). In ``ltm_config`` the clear term of the flags becomes a 4-bit
+mask, with no new register, port or memory. Release 1.0 is routed and handed
+off, so 1.1 is built as a functional ECO of the routed 1.0 database and not
+as a new layout. 1.0 has no spare cells, so the change cannot be made in metal
+alone, and it changes the base layers at the new cells only.
+
+10.1 Base
+---------
+
+The base is the routed and repaired 1.0 block of commit ef1618e. It is rebuilt
+by the unchanged flow at ten threads in build/base/src, a copy of the sources
+with flow/base/rtl_1.1.patch applied in reverse, by a make of its own with the
+default folders, as the release was built. Before anything is patched, the
+SHA-256 checksum of its DEF is compared with flow/base/release_1.0.sha256,
+and a mismatch stops the ECO. The 1.1 synthesis, CI and the ECO use their
+own folders, so none of them writes into the base. A rebuild by a nested make
+with other folder names mirrored one cell fewer in the clock tree stage and
+missed the checksum (runs/eco_1.1.rst).
+
+10.2 Patch
+----------
+
+The steps of the ECO stage (``make eco``, folder build/eco) are listed below.
+
+=======================  ===================================================================
+step                     action
+=======================  ===================================================================
+compare                  both synthesized netlists are cut at registers, clock gates, macros
+                         and ports into one miter with an output for each register input;
+                         ABC sweeps it and a SAT run confirms each output left, which gives
+                         the changed registers
+patch                    the fan-in cones of the changed registers are copied from the 1.1
+                         netlist into the routed base, reusing every base net that the sweep
+                         proves equal, and the gates that then drive nothing are removed
+place                    new cells start between their drivers and loads and are legalized
+                         with every base cell locked, fill taken out
+verify                   the patched netlist is compared with the 1.1 netlist by the same
+                         miter, and every register and port must match
+route                    the changed nets are routed with every other wire held as a special
+                         wire, and the nets of each marker that the router's own checker
+                         finds and the base lacks are routed again, for ten rounds at most
+finish                   fill, final views and an extraction of the patched block
+=======================  ===================================================================
+
+Held wires include the clock nets, so the clock tree, the pins, the outline
+and the grid are those of 1.0. The router does not apply the 20 nm
+corner-to-corner rule of M2 and M3 between its wires and held special wires,
+so the route is checked by the router's checker in the box of the routed nets
+with every net regular, and each round releases the nets of the new markers.
+On this block the rounds do not converge: six markers after the first round
+became eleven in the seventh (runs/eco_1.1.rst), so release 1.1 is not signed
+off. A later attempt needs the held wires to carry the rule, or a route that
+holds the rest of the die without making it special.
+
+Repair, if any were needed, is limited to swaps of like cells with the base
+cells locked. The final stage of the flow is never run on the patched
+database. The sign-off configuration names the 1.1 netlist and the ECO
+database, with a ``frozen`` table whose start is the base and which lists the
+gates that the patch removes. The figures of the run are in runs/eco_1.1.rst.
