@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_netlist.py
-# Netlist helpers of the functional ECO steps
+# Netlist functions of the functional ECO steps
 # ============================================================================
 
 import glob

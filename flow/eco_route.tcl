@@ -33,7 +33,7 @@ file delete -force $eco_dir/routed.def $eco_dir/route_report.txt $drc_report $sc
 # ----------------------------------------------------------------------------
 
 # The DEF is read rather than the database: with the held-wire method a
-# session started from the .odb crashes in the router.
+# run started from the .odb crashes in the router.
 read_views
 read_def $placed_def
 set block [ord::get_db_block]
