@@ -172,6 +172,39 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $held_nets nets held as $held_boxes special shapes"
 
+# The router keeps the 20 nm corner-to-corner rule of M2 and M3 to
+# obstructions but not to special wires, so the held shapes on those layers
+# near the changed nets are copied as obstructions as well.
+set area {}
+foreach net $changed {
+    set pins [$net getTermBBox]
+    set corners [list [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]]
+    if {$area eq ""} {
+        set area $corners
+    } else {
+        set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] \
+                       [expr {min([lindex $area 1], [lindex $corners 1])}] \
+                       [expr {max([lindex $area 2], [lindex $corners 2])}] \
+                       [expr {max([lindex $area 3], [lindex $corners 3])}]]
+    }
+}
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+lassign $area area_x1 area_y1 area_x2 area_y2
+set copied 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {M2 M3}} continue
+            if {[$box xMax] < $area_x1 - $margin || [$box xMin] > $area_x2 + $margin} continue
+            if {[$box yMax] < $area_y1 - $margin || [$box yMin] > $area_y2 + $margin} continue
+            odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            incr copied
+        }
+    }
+}
+puts "eco_route: $copied held shapes on M2 and M3 copied as obstructions"
+
 # A net left without wiring would stay open, so the patch must list it
 if {[llength $unrouted]} {
     foreach name [lrange $unrouted 0 19] { puts "eco_route: $name has pins but no wiring" }
