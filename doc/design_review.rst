@@ -136,10 +136,9 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        on this block, and moves nets that the change does not touch.
      - serious
      - The changed nets are routed with every other net held.
-     - runs/eco_1.1.rst: the first routing round held every other net, and
-       its sign-off run found 65 nets rerouted and +4.4 ps of FF hold, but six
-       corner-spacing markers against held wires, which the router does not
-       see and later rounds did not clear (open)
+     - runs/eco_1.1.rst: one round routed the 54 changed nets with every
+       other net held, and sign-off found 65 nets rerouted, +4.3 ps of FF hold
+       and no routing or DRC marker
    * - E2
      - Running the 1.0 final stage again on the patched database either loses
        the patch or writes over the base.
@@ -147,10 +146,8 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - The ECO is a stage of its own with its own folder. Repair is limited to
        swaps between like cells, with the base cells locked. The views and the
        project's own scripts read the ECO database.
-     - runs/eco_1.1.rst: frozen passed on the first-round database with 0
-       cells moved or resized, and the views and own scripts read the ECO
-       database; ``make signoff`` from a clean checkout stops in the ECO route
-       (open)
+     - runs/eco_1.1.rst: ``make signoff`` with frozen passing (0 cells moved
+       or resized), and the views and own scripts reading the ECO database
    * - E3
      - A fault and a clear of one ``status_error`` bit in the same cycle cannot
        be driven from the ports, so the top testbench cannot show which wins.
@@ -170,14 +167,15 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - serious
      - The base is built in its own folder from rtl/, with the committed RTL
        difference applied in reverse.
-     - runs/eco_1.1.rst: the base folder (build/base/src) and the ECO folder
-       (build/eco) are separate, and the sign-off configuration names the 1.1
-       netlist; a clean-checkout ``make signoff`` has not completed (open)
+     - runs/eco_1.1.rst: the base (build/base/src) and the ECO (build/eco)
+       have folders of their own, and the sign-off run names the 1.1 netlist;
+       a clean-checkout ``make signoff`` stops at the base check, since no
+       rebuild reproduced the release (open)
    * - E5
      - Nothing checks that the rebuilt base is the released database.
      - serious
      - Before it is patched, the base is compared with a committed fingerprint
        of the released DEF.
      - runs/eco_1.1.rst: flow/check_base.sh was seen to fail on a changed DEF,
-       and stopped a rebuilt base that mirrored one cell fewer in the clock
+       and stopped two rebuilt bases that mirrored one cell fewer in the clock
        tree stage

@@ -879,9 +879,10 @@ with flow/base/rtl_1.1.patch applied in reverse, by a make of its own with the
 default folders, as the release was built. Before anything is patched, the
 SHA-256 checksum of its DEF is compared with flow/base/release_1.0.sha256,
 and a mismatch stops the ECO. The 1.1 synthesis, CI and the ECO use their
-own folders, so none of them writes into the base. A rebuild by a nested make
-with other folder names mirrored one cell fewer in the clock tree stage and
-missed the checksum (runs/eco_1.1.rst).
+own folders, so none of them writes into the base. Two rebuilds mirrored one
+cell fewer than the release in the clock tree stage and missed the checksum,
+so release 1.1 was patched on a copy of the released database
+(runs/eco_1.1.rst).
 
 10.2 Patch
 ----------
@@ -903,20 +904,20 @@ place                    new cells start between their drivers and loads and are
 verify                   the patched netlist is compared with the 1.1 netlist by the same
                          miter, and every register and port must match
 route                    the changed nets are routed with every other wire held as a special
-                         wire, and the nets of each marker that the router's own checker
-                         finds and the base lacks are routed again, for ten rounds at most
+                         wire, M2 and M3 nearby also as obstructions, and the nets of any
+                         marker that the router's checker finds and the base lacks are
+                         routed again, for ten rounds at most
 finish                   fill, final views and an extraction of the patched block
 =======================  ===================================================================
 
 Held wires include the clock nets, so the clock tree, the pins, the outline
 and the grid are those of 1.0. The router does not apply the 20 nm
-corner-to-corner rule of M2 and M3 between its wires and held special wires,
-so the route is checked by the router's checker in the box of the routed nets
-with every net regular, and each round releases the nets of the new markers.
-On this block the rounds do not converge: six markers after the first round
-became eleven in the seventh (runs/eco_1.1.rst), so release 1.1 is not signed
-off. A later attempt needs the held wires to carry the rule, or a route that
-holds the rest of the die without making it special.
+corner-to-corner rule of M2 and M3 between its wires and special wires, but it
+does to obstructions, so the held shapes on M2 and M3 near the changed nets
+are copied as obstructions too. The route is then checked by the router's own
+checker with every net regular, in the box of the routed nets against the same
+box of the base, and the nets of any new marker are routed again in a further
+round. On the release 1.1 run one round was clean (runs/eco_1.1.rst).
 
 Repair, if any were needed, is limited to swaps of like cells with the base
 cells locked. The final stage of the flow is never run on the patched
