@@ -33,18 +33,19 @@ release 1.0                                        10276     160184.1 um   check
 clean clone of e89d7ea, ``make final``, top level  10276     160184.1 um   routing ended by the kernel's
                                                                            out-of-memory kill
 nested make in build/base (commit 9a9f684)         10275     160183.8 um   checksum 1fd22db5..., stopped
-make of its own in build/base/src (3796626)        10275     160183.8 um   stopped by the check
+make of its own in build/base/src (3796626)        10275     160183.8 um   checksum 458f4019..., stopped
 =================================================  ========  ============  ==============================
 
-The nested rebuild was routed in 89 minutes and ended at +64.35 ps of setup
-against the release's +64.72 ps, so one cell's orientation changes the
-layout. The inputs of all the runs had the same content, and the tools and
-thread count were the same. The two runs that matched were run with the
-machine lightly loaded, the two that did not while other flows and sign-off
-runs shared it, so the mirroring step looks unrepeatable under load rather
-than tied to how make was run. That was not proven. The base is now built by a
-make of its own in a copy of the sources (commit 3796626), which is closer to
-how the release was built, but it did not match either.
+The two rebuilds that missed ended at +64.35 ps and +65.55 ps of setup
+after routing, against the release's +64.72 ps, so they differ from each other
+as well as from the release. The inputs of all the runs had the same content,
+and the tools and thread count were the same. The runs that matched were made
+with the machine lightly loaded, the two that missed while other flows and
+sign-off runs shared it, so the clock tree stage's mirroring, and a later
+step, look unrepeatable under load rather than tied to how make was run. That
+was not proven. The base is built by a make of its own in a copy of the
+sources (commit 3796626), which is how the release was built, but that
+rebuild did not match either.
 
 ECO stage
 =========
@@ -155,6 +156,20 @@ The netlist count is that of each release's synthesis, which ABC mapped
 differently across the die. The paths through the new cells had +408 ps of
 setup at SS and +11.9 ps of hold at FF in the stage's own report, so no swap
 was needed.
+
+Own reports and views
+=====================
+
+The own scripts of ``make signoff`` passed on the ECO database and gave the
+figures of release 1.0 but for the stage slack. The worst stage slack is
++111.7 ps (E2, +111.4 ps in 1.0). The clock report gave 101.9, 76.0 and 62.0
+ps of skew at SS, TT and FF, with mean insertion delays of 412.1, 306.3 and
+245.8 ps and the clock wire unchanged at 17,174 um. The cell mix gave 19.6%
+SLVT and 54.8% utilization. The floorplan and scan check of the base
+floorplan and of the final database, the scan flush (eight chains, 0 of 64
+bits wrong on each) and the four-state check passed. ``make views`` wrote the
+views of doc/integration.rst, section 4, into build/eco/views, and the netlist
+declares the same ports as that of 1.0.
 
 Not met
 =======

@@ -18,26 +18,26 @@ and wrote the hand-off views. That run and the release run
 empty (runs/release_1.0.rst). The RTL of 1.0 is frozen at commit 90f27fc.
 
 Version 1.1 adds per-bit clears of the error flags: bits 4:1 of the command
-word each clear one `status_error` bit, and bit 0 still clears all. Its RTL,
-specification, model and tests are complete and pass. It is built as a
-functional ECO of the routed 1.0 database (`make eco`), which finds the four
-changed flags, copies their cones and routes the changed nets with the rest of
-the die held. Version 1.1 is not signed off (runs/eco_1.1.rst): a clean
-rebuild of the 1.0 base missed the release checksum, and the held-wire route
-leaves corner-spacing markers that the router does not see, so `make signoff`
-stops in the ECO stage. The first-round ECO database failed only the routing
-and DRC checks, on six such markers.
+word each clear one `status_error` bit, and bit 0 still clears all. It is
+built as a functional ECO of the routed 1.0 database (`make eco`): 21 cells
+added and 11 removed, every base cell in its place, the changed nets routed
+with the rest of the die held. `make signoff` at commit 2b6ea0f, with a copy
+of the released database as its base, gives SIGNOFF PASS with `frozen`
+passing and no limit changed (runs/eco_1.1.rst). A clean rebuild of the base
+does not reproduce the release (one cell mirrored differently in the clock
+tree stage), so `make signoff` from an empty build folder stops at the base
+check, and that item stays open.
 
 Every flow stage repeats exactly only at a fixed thread count. The released
 databases were built at 10 threads, which is the default of the Makefile.
 
 ## Targets
 
-The figures below are those of release 1.0: the sign-off run of `make signoff`
-and the own reports of the same database, at commit ef1618e
-(runs/release_1.0.rst), unless the last column names another run in runs/.
-Release 1.1 has no signed-off figures. Paths, power and drop that
-involve the macros rest on their typical-only views, so they are estimates.
+The figures below come from the sign-off run of `make signoff` for release
+1.1 and the own reports of the same database, at commit 2b6ea0f
+(runs/eco_1.1.rst), unless the last column names another run in runs/. Paths,
+power and drop that involve the macros rest on their typical-only views, so
+they are estimates. The figures of 1.0 are in runs/release_1.0.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,8 +45,8 @@ involve the macros rest on their typical-only views, so they are estimates.
 | hold, every corner | 0 ps | +4.3 ps at FF, +13.6 ps at TT, +17.7 ps at SS | signoff |
 | throughput | 1000 pixels per kcycle | 1000.000 | signoff (bench) |
 | E0 to port latency | 14 cycles | 11, at most 13 one round trip after a stall | bench |
-| setup slack of each stage, E0 to port | non-negative at SS | +111.4 ps worst (E2) | stage slack |
-| cells | 28,772 planned, the synthesized count at HTAPS 21 (the first estimate of about 50,000 is out of reach) | 28,762 (27,310 logic cells) at HTAPS 21 | 2026-12-25_sizing, signoff |
+| setup slack of each stage, E0 to port | non-negative at SS | +111.7 ps worst (E2) | stage slack |
+| cells | 28,772 planned, the synthesized count of 1.0 at HTAPS 21 (the first estimate of about 50,000 is out of reach) | 28,523 (27,078 logic cells) in the 1.1 synthesis, 21 added and 11 removed in the layout | 2026-12-25_sizing, signoff |
 | utilization | 53% at floorplan | 52.5% at floorplan, 53.1% placed, 54.8% final | cell mix |
 | outline | 1.25 : 1, die at most 27,000 um2 | core 178.42 x 142.56 um, die 183.82 x 146.88 um (26,999 um2) | signoff (goals) |
 | SLVT share | at most 35% | 19.6% final | cell mix |
@@ -56,8 +56,8 @@ involve the macros rest on their typical-only views, so they are estimates.
 | clock-pin slew at TT | 60 ps | 45.7 ps (own, every tree pin), 31.1 ps (sign-off, clock pins) | clock report, signoff |
 | static IR drop | 3% per rail | 1.62% VDD, 2.39% VSS | signoff |
 | power | reported | 53.0 mW at TT, 41.0 mW of it in the macros | signoff |
-| DRC, LVS | clean | 0 judged markers in nine draws of 57 windows, 155 of 285 windows in all; LVS of metal and vias clean | signoff, drc_coverage |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% of 630 lines and 210 branches | signoff |
+| DRC, LVS | clean | 0 judged markers in the default draw of 57 windows; LVS of metal and vias clean (1.0: nine draws, 155 of 285 windows) | signoff, drc_coverage |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% of 630 lines and 210 branches (1.1 RTL) | signoff |
 | surviving mutants | a test each | bounded equivalence proofs of 10, 20, 104 and 105 (`make formal`) | doc/verification.rst |
 
 ## Status
@@ -80,7 +80,8 @@ Closed:
   flush,
 - clock wire layers, stated as built: the tree is routed on M2 to M7, with
   3,195 of 17,174 um on M5 and above (doc/plan.rst, section 8.4),
-- the full `signoff run` and the release run of the block, both SIGNOFF PASS,
+- the full `signoff run` and the release run of release 1.0, both SIGNOFF
+  PASS,
 - the project's own reports on the final database: clock skew, insertion
   delay, slew and wire layers, stage slack, cell mix and utilization, floorplan
   and scan targets, scan flush and the four-state check,
@@ -88,23 +89,24 @@ Closed:
   model, cases, top testbench and a unit testbench of the flags, with mutants
   and coverage at the bars of 1.0 (doc/verification.rst, section 5), and the
   design review rows E1 to E5,
-- the ECO stage up to the route: the register comparison, the cone copy with
-  every base cell locked, the legalization and the equivalence of the patched
-  netlist with the 1.1 synthesis, and the base checksum that stops a patch of
-  a database other than the release,
+- release 1.1 as a functional ECO of the released database, signed off:
+  the register comparison, the cone copy with every base cell locked, the
+  equivalence of the patched netlist with the 1.1 synthesis, the held-wire
+  route with the held M2 and M3 shapes also as obstructions, fill, views and
+  own reports, the full `signoff run` with `frozen` passing, and the base
+  checksum that stops a patch of any other database (runs/eco_1.1.rst),
 - the SS clock skew traced to tree depth (doc/plan.rst, section 8.4), and the
   planned size stated as the synthesized count (doc/plan.rst, section 9).
 
 Open:
-- release 1.1 is not signed off. The held-wire route of the changed nets
-  leaves corner-to-corner spacing markers on M2 and M3 against held wires,
-  since the router does not apply that rule to special wires, and the rounds
-  that reroute the markers' nets do not converge (runs/eco_1.1.rst),
-- a clean rebuild of the 1.0 base by a nested make mirrored one cell fewer in
-  the clock tree stage and missed the release checksum. The base is now built
-  by a make of its own as the release was, and that rebuild has not finished,
-- DRC has run on sampled windows only: 155 of the die's 285 windows in nine
-  draws, most of the rest under the north macro row (runs/drc_coverage.rst),
+- no clean rebuild of the 1.0 base reproduced the release: two rebuilds
+  mirrored one cell fewer in the clock tree stage, while one rebuild with the
+  machine lightly loaded matched through that stage (runs/eco_1.1.rst). So
+  `make signoff` from an empty build folder stops at the base check, and 1.1
+  was signed off with a copy of the released database as its base,
+- DRC has run on sampled windows only: the default draw of 57 windows on the
+  1.1 GDS, and for 1.0 nine draws that reached 155 of the die's 285 windows,
+  most of the rest under the north macro row (runs/drc_coverage.rst),
 - the worst setup slack fell from +96.4 to +64.7 ps with the new floorplan,
   and the all-register clock skew at SS rose from 59.5 to 101.9 ps. The late
   registers sit one to three buffer levels deeper than the rest (doc/plan.rst,
