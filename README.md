@@ -28,8 +28,10 @@ does not reproduce the release (one cell mirrored differently in the clock
 tree stage), so `make signoff` from an empty build folder stops at the base
 check, and that item stays open.
 
-Every flow stage repeats exactly only at a fixed thread count. The released
-databases were built at 10 threads, which is the default of the Makefile.
+The released databases were built at 10 threads, which is the default of the
+Makefile, and results differ at other thread counts. Even at 10 threads, two
+rebuilds made while other jobs loaded the machine differed from the release in
+the clock tree stage (runs/eco_1.1.rst), so a rebuild should run alone.
 
 ## Targets
 
