@@ -131,6 +131,24 @@ The sign-off run of ``make signoff`` ended as below::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS prase_ltm: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``signoff run signoff/prase_ltm.toml -D flow=build/flow -D
+base=build/base/src/build/flow -D eco=build/eco -j 10 --record`` then renewed
+runs/signoff.csv (SIGNOFF PASS, 29 passed, record written), and the release
+run with ``--release`` on the same database ended as below::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 218 s
+    PASS  routing      6 of 6 items passed, 495 s
+    PASS  ir           2 of 2 items passed, 525 s
+    PASS  drc          3 of 3 items passed, 692 s
+    PASS  rtl          7 of 7 items passed, 780 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS prase_ltm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The clone stood beside the lock, so its lock check compared the limits.
+``make integration-tables`` then regenerated doc/integration_tables.rst from
+the ECO views and the sign-off run.
+
 The frozen figures were 21 cells added, 11 removed, 0 resized, 0 moved and 65
 nets rerouted (the 54 routed nets and the 11 nets that lost their driver).
 The table below sets the run against release 1.0 (runs/release_1.0.rst).
