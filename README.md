@@ -22,12 +22,12 @@ word each clear one `status_error` bit, and bit 0 still clears all. It is
 built as a functional ECO of the routed 1.0 database (`make eco`): 21 cells
 added and 11 removed, every base cell in its place, the changed nets routed
 with the rest of the die held. `make signoff` at commit 2b6ea0f, with a copy
-of the released database as its base, gives SIGNOFF PASS with `frozen`
-passing and no limit changed, and so does the release run
-(`signoff run --release`) on the same database (runs/eco_1.1.rst). A clean rebuild of the base
-does not reproduce the release (one cell mirrored differently in the clock
-tree stage), so `make signoff` from an empty build folder stops at the base
-check, and that item stays open.
+of the released database as its base, gives SIGNOFF PASS with `frozen` passing
+and no limit changed, and so does the release run (`signoff run --release`) on
+the same database (runs/eco_1.1.rst). A clean rebuild of the base does not
+reproduce the release (one cell mirrored differently in the clock tree stage),
+so `make signoff` from an empty build folder stops at the base check, and that
+item stays open.
 
 The released databases were built at 10 threads, which is the default of the
 Makefile, and results differ at other thread counts. Even at 10 threads, two
