@@ -22,7 +22,9 @@ export THREADS   ?= 10
 export HTAPS     ?=
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
+# Address randomisation is off, so that no step's result depends on where
+# the allocator puts its objects.
+OPENROAD    := setarch -R openroad -no_init -no_splash -threads $(THREADS) -exit
 TIMED        = /usr/bin/time -a -f "$(1) %e s %M kB" -o $(FLOW_DIR)/$(2)/runtime.txt
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/stamp.sh \
                constraints/prase_ltm_common.sdc constraints/prase_ltm_func.sdc
@@ -103,7 +105,7 @@ BASE_SOURCES    := Makefile design.json flow constraints rtl model/cases.mk tb/v
 ECO_DIR         := build/eco
 FINAL_DIR       := $(ECO_DIR)/final
 FINAL_DB        := $(FINAL_DIR)/prase_ltm.odb
-OPENROAD_PY     := openroad -python -no_splash -exit
+OPENROAD_PY     := setarch -R openroad -python -no_splash -exit
 ECO_TIMED        = /usr/bin/time -a -f "$(1) %e s %M kB" -o $(ECO_DIR)/runtime.txt
 
 .PHONY: base base-src base-check eco

@@ -18,7 +18,7 @@ set -euo pipefail
 
 eco_dir=$1
 base_def=$2
-openroad="openroad -no_init -no_splash -threads ${THREADS:-10} -exit"
+openroad="setarch -R openroad -no_init -no_splash -threads ${THREADS:-10} -exit"
 rounds=10
 
 rm -rf "$eco_dir"/round_* "$eco_dir/routed.def" "$eco_dir/rerouted_nets.txt"

@@ -28,8 +28,7 @@ regenerates them and fails if they differ. HTAPS is read from rtl/prase_ltm.sv,
 and the files must be regenerated whenever it changes.
 
 Every case ``NAME`` has a stimulus, an expected output and an info file, and
-the errors case also has a file of segment ends and a file of fault beats next
-to command words. Every value is hexadecimal,
+the errors case also has a file of segment ends. Every value is hexadecimal,
 one to a line. A beat word holds TUSER in bits 38:37, TLAST in bit 36 and
 TDATA in bits 35:0.
 
@@ -46,25 +45,12 @@ file                   contents
                        of its last stimulus beat (counted from 0) in bits 31:4
                        and the ``status_error`` value once it has been processed
                        in bits 3:0
-``errors.pairs.hex``   pair count, then one word per fault beat that lies next
-                       to a command word, with the index of the fault beat in
-                       bits 63:32 and that of the command word in bits 31:0
 =====================  ==========================================================
 
 The first segment of the errors case loads the configuration and sends a clean
-frame. The segments that follow come in four groups:
-
-- one fault each, after a command word that clears every flag,
-- every flag set, then one command word to a segment that clears one flag,
-  and again every flag set, then words with several bits, with a flag that
-  is not set and with data bits above bit 4,
-- a fault beat directly before or after a command word, in the same packet
-  or across packets, which the pairs file lists,
-- faults that gather with no clear between them, after one clear of every
-  flag.
-
-A segment never ends inside a frame or a packet, so the block drains without
-further input.
+frame. Every later segment begins with a clear command, except the last three,
+which add faults with no clear between them. A segment never ends inside a
+frame or a packet, so the block drains without further input.
 """
 
 
@@ -101,12 +87,8 @@ def curve_packet(curve):
     return packet(m.TARGET_REGISTERS, m.ADDRESS_CURVE, curve)
 
 
-def command(word):
-    return packet(m.TARGET_REGISTERS, m.ADDRESS_COMMAND, [word])
-
-
 def clear():
-    return command(m.CLEAR_ALL)
+    return packet(m.TARGET_REGISTERS, m.ADDRESS_COMMAND, [1])
 
 
 def broadcast_tables(log2_table, exp2_table):
@@ -265,11 +247,9 @@ class Case:
         self.outputs = []
         self.frames = []
         self.steps = []
-        self.pairs = []
 
-    def add(self, beats, pairs=()):
+    def add(self, beats):
         outputs, _, frames = self.model.process(beats)
-        self.pairs += [(len(self.stim) + fault, len(self.stim) + word) for fault, word in pairs]
         self.stim += beats
         self.outputs += outputs
         self.frames += frames
@@ -294,9 +274,6 @@ class Case:
         if self.steps:
             files["steps"] = [f"{len(self.steps):08x}"]
             files["steps"] += [f"{index << 4 | status:08x}" for index, status in self.steps]
-        if self.pairs:
-            files["pairs"] = [f"{len(self.pairs):016x}"]
-            files["pairs"] += [f"{fault << 32 | word:016x}" for fault, word in self.pairs]
         for kind, lines in files.items():
             with open(os.path.join(folder, f"{self.name}.{kind}.hex"), "w") as out:
                 out.write("\n".join(lines) + "\n")
@@ -454,53 +431,6 @@ def case_errors(case, setup):
     ]
     for beats in segments:
         case.add(clear() + beats)
-        case.mark()
-
-    # Per-bit clears, one command word to a segment
-    line = with_tlast(good, 40, 1)
-    cut = frame(image, 32, count=300)
-    stray = [(m.PIXEL, 0, image[5])]
-    reserved = [(m.RESERVED, 0, image[6])]
-    every_fault = line + cut + good + stray + reserved
-
-    case.add(clear() + every_fault)
-    case.mark()
-    for flag in (m.ERROR_LINE, m.ERROR_TRUNCATED, m.ERROR_OUTSIDE, m.ERROR_BAD_BEAT):
-        case.add(command(m.clear_word(flag)))
-        case.mark()
-
-    # Body bits 35:5 are ignored, with or without a clear among bits 4:0
-    above = 0xfffffffe0
-    case.add(every_fault)
-    case.mark()
-    for word in (m.clear_word(m.ERROR_LINE | m.ERROR_OUTSIDE), m.clear_word(m.ERROR_LINE), above,
-                 above | m.clear_word(m.ERROR_TRUNCATED), above | m.CLEAR_ALL):
-        case.add(command(word))
-        case.mark()
-
-    # A fault beat directly before or after the command word, in its packet
-    # and across packets. Each pair gives the stimulus index of the fault beat
-    # and of the command word.
-    bad_beat = m.clear_word(m.ERROR_BAD_BEAT)
-    outside = m.clear_word(m.ERROR_OUTSIDE)
-    reserved_target = packet(9, 0, [])
-    case.add(clear() + line + stray)
-    case.mark()
-    neighbours = [
-        (packet(m.TARGET_REGISTERS, 1, [4097, bad_beat]), [(1, 2)]),
-        (packet(m.TARGET_REGISTERS, m.ADDRESS_COMMAND, [bad_beat, 0]), [(2, 1)]),
-        (packet(m.TARGET_REGISTERS, m.ADDRESS_COMMAND, [bad_beat | outside, 0])[:-1] + stray, [(2, 1)]),
-        (reserved + command(bad_beat), [(0, 2)]),
-        (stray + command(outside), [(0, 2)]),
-        (reserved_target + command(bad_beat), [(0, 2)]),
-        (cut + command(m.clear_word(m.ERROR_TRUNCATED)), []),
-        (command(outside) + stray, [(2, 1)]),
-        (command(bad_beat) + reserved, [(2, 1)]),
-        (command(m.clear_word(m.ERROR_LINE)) + with_tlast(good, 0, 1), [(2, 1)]),
-        (command(bad_beat) + reserved_target, [(2, 1)]),
-    ]
-    for beats, pairs in neighbours:
-        case.add(beats, pairs)
         case.mark()
 
     # bits gather with no clear between

@@ -34,26 +34,9 @@ VTAPS_HALF  = 6
 TABLE_WORDS = 64
 CURVE_WORDS = 16
 
-CLEAR_ALL = 1
-
 RESET_WIDTH  = 512
 RESET_HEIGHT = 2160
 RESET_CURVE  = 1024
-
-
-# -----------------------------------------------------------------------------
-# Command register
-# -----------------------------------------------------------------------------
-
-def command_clears(data):
-    """Flags cleared by a command word: bit 0 all of them, bit i + 1 flag i."""
-    everything = 0xf if data & CLEAR_ALL else 0
-    return everything | (data >> 1) & 0xf
-
-
-def clear_word(flags):
-    """Command word that clears the flags of an ERROR_ mask and no other."""
-    return (flags & 0xf) << 1
 
 
 # -----------------------------------------------------------------------------
@@ -375,7 +358,8 @@ class LtmModel:
             else:
                 self.status_error |= ERROR_BAD_BEAT
         elif address == ADDRESS_COMMAND:
-            self.status_error &= ~command_clears(data) & 0xf
+            if data & 1:
+                self.status_error = 0
         elif ADDRESS_VC <= address <= ADDRESS_VC + VTAPS_HALF:
             self.vc[address - ADDRESS_VC] = data & 0xff
         elif ADDRESS_HC <= address <= ADDRESS_HC + self.half:

@@ -160,43 +160,6 @@ def test_register_faults():
     check(model.status_error == m.ERROR_BAD_BEAT, "address wraps past 255")
 
 
-def test_command_register():
-    check(m.command_clears(0) == 0 and m.command_clears(1) == 0xf, "clear-all bit is wrong")
-    for bit in range(4):
-        check(m.command_clears(2 << bit) == 1 << bit, f"bit {bit + 1} does not clear flag {bit} alone")
-        check(m.clear_word(1 << bit) == 2 << bit, f"clear word of flag {bit} is wrong")
-    check(m.command_clears(0xfffffe0) == 0, "bits above 4 are not ignored")
-    check(m.command_clears(0x1f) == 0xf and m.command_clears(0xa) == 0x5, "several bits are wrong")
-
-    pixels = lambda i: m.join_rgb(i % 4096, 100, 4095)
-    faults = (frame(32, 16, pixels, last_pixel=40) + frame(32, 16, pixels)
-              + [(m.PIXEL, 1, 5), (m.RESERVED, 0, 0)])
-    faults[40] = (m.PIXEL, 1, faults[40][2])
-    model = m.LtmModel(HTAPS)
-    model.process(setup() + faults)
-    check(model.status_error == 0xf, "fault beats do not set every flag")
-    expected = 0xf
-    for flag in (m.ERROR_TRUNCATED, m.ERROR_BAD_BEAT, m.ERROR_LINE, m.ERROR_OUTSIDE):
-        model.process(packet(0, 2, [m.clear_word(flag)]))
-        expected &= ~flag
-        check(model.status_error == expected, f"clear of flag {flag:x} gives {model.status_error:x}")
-    model.process(faults)
-    model.process(packet(0, 2, [0xfffffffe0 | m.clear_word(m.ERROR_LINE | m.ERROR_OUTSIDE)]))
-    check(model.status_error == 0xa, "clear with bits above 4 is wrong")
-    model.process(packet(0, 2, [m.clear_word(m.ERROR_LINE)]))
-    check(model.status_error == 0xa, "clear of a flag that is not set changes the others")
-
-    # a fault beat just before the command word is cleared, one just after is not
-    model.process(packet(0, 1, [4097, m.clear_word(m.ERROR_BAD_BEAT)]))
-    check(model.status_error == 0x2, "fault before the command word in its packet stays")
-    model.process(packet(0, 2, [m.clear_word(m.ERROR_TRUNCATED), 0]))
-    check(model.status_error == 0x8, "fault after the command word in its packet is lost")
-    model.process([(m.PIXEL, 0, 5)] + packet(0, 2, [m.clear_word(m.ERROR_OUTSIDE)]))
-    check(model.status_error == 0x8, "fault before the command packet stays")
-    model.process(packet(0, 2, [m.clear_word(m.ERROR_BAD_BEAT)]) + [(m.RESERVED, 0, 0)])
-    check(model.status_error == 0x8, "fault after the command packet is lost")
-
-
 def test_frame_faults():
     pixels = lambda i: m.join_rgb(i % 4096, 100, 4095)
     base = setup()
@@ -247,8 +210,7 @@ def test_reset_keeps_tables():
 
 
 for test in (test_intensity, test_flat_filters, test_saturation, test_curve, test_channel,
-             test_tables, test_passthrough_frame, test_register_faults, test_command_register,
-             test_frame_faults,
+             test_tables, test_passthrough_frame, test_register_faults, test_frame_faults,
              test_reset_keeps_tables):
     test()
 

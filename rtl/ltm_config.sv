@@ -51,7 +51,7 @@ module ltm_config #(
   logic       header;
   logic       body;
   logic       target_reserved;
-  logic [3:0] clear_errors;
+  logic       clear_errors;
   logic       bad_beat;
 
   assign header = beat_valid & ~packet_open;
@@ -102,7 +102,7 @@ module ltm_config #(
     vertical_write   = '0;
     horizontal_write = '0;
     curve_write      = '0;
-    clear_errors     = 4'd0;
+    clear_errors     = 1'b0;
     bad_beat         = 1'b0;
 
     if (header & (beat_word[35:32] > 4'd8)) begin
@@ -127,7 +127,7 @@ module ltm_config #(
           bad_beat = 1'b1;
         end
       end else if (address == 9'd2) begin
-        clear_errors = {4{data[0]}} | data[4:1];
+        clear_errors = data[0];
       end else if ((address >= 9'd8) & (address <= 9'd14)) begin
         vertical_write[address[2:0]] = 1'b1;
       end else if ((address >= 9'd16) & (address <= 9'(16 + HALF))) begin
@@ -305,7 +305,7 @@ module ltm_config #(
     if (!unit_rst_n) begin
       status_error <= 4'd0;
     end else begin
-      status_error <= (status_error & ~clear_errors) | error_set | {bad_beat, 3'd0};
+      status_error <= (clear_errors ? 4'd0 : status_error) | error_set | {bad_beat, 3'd0};
     end
   end
 

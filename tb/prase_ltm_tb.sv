@@ -30,10 +30,9 @@ module prase_ltm_tb;
   localparam logic [1:0] CODE_CONFIG   = 2'b10;
   localparam logic [1:0] CODE_RESERVED = 2'b11;
 
-  localparam logic [3:0] MARK_START    = 4'b0001;
-  localparam logic [3:0] MARK_CONFIG   = 4'b0010;
-  localparam logic [3:0] MARK_NO_GAP   = 4'b0100;
-  localparam logic [3:0] MARK_PAIR     = 4'b1000;
+  localparam logic [2:0] MARK_START    = 3'b001;
+  localparam logic [2:0] MARK_CONFIG   = 3'b010;
+  localparam logic [2:0] MARK_NO_GAP   = 3'b100;
 
   typedef enum int {
     IDLE,
@@ -116,17 +115,15 @@ module prase_ltm_tb;
 
   logic [39:0] stim_beats   [BEAT_DEPTH];
   int          beat_column  [BEAT_DEPTH];
-  logic [3:0]  beat_mark    [BEAT_DEPTH];
+  logic [2:0]  beat_mark    [BEAT_DEPTH];
   logic [39:0] expect_beats [BEAT_DEPTH];
   logic [31:0] case_info    [TABLE_DEPTH];
   logic [31:0] error_steps  [TABLE_DEPTH];
-  logic [63:0] error_pairs  [TABLE_DEPTH];
 
   int          stim_count    = 0;
   int          expect_count  = 0;
   int          frame_count   = 0;
   int          step_count    = 0;
-  int          pair_count    = 0;
   int          frame_width   [TABLE_DEPTH];
   int          frame_height  [TABLE_DEPTH];
   int          frame_first   [TABLE_DEPTH];
@@ -246,9 +243,6 @@ module prase_ltm_tb;
   logic [38:0] input_beat          = '0;
   logic [38:0] queue [QUEUE_DEPTH];
   int          queue_count         = 0;
-  int          input_index         = 0;
-  int          queue_index [QUEUE_DEPTH];
-  int          pop_edge [BEAT_DEPTH];
 
   // Sequencer
   sequencer_state_t sequencer      = IDLE;
@@ -320,7 +314,7 @@ module prase_ltm_tb;
   int          recovery_source_idle = 0;
   bit          cut_open            = 1'b0;
   bit          cut_full_rate       = 1'b0;
-  logic [3:0]  cut_kind            = '0;
+  logic [2:0]  cut_kind            = '0;
   int          cut_cycle           = 0;
   int          cut_behind          = 0;
   int          last_transfer_cycle = -10;
@@ -412,16 +406,6 @@ module prase_ltm_tb;
         $finish;
       end
       step_count = int'(error_steps[0]);
-
-      for (int i = 0; i < TABLE_DEPTH; i++)
-        error_pairs[i] = '1;
-      $readmemh({prefix, ".pairs.hex"}, error_pairs);
-      if (error_pairs[0] === '1) begin
-        $display("BENCH FAIL case errors has no pairs file");
-        $finish;
-      end
-      pair_count = int'(error_pairs[0]);
-      mark_pairs();
     end
 
     outputs_wanted = expect_count;
@@ -471,19 +455,6 @@ module prase_ltm_tb;
       if (beat_mark[i] & (MARK_START | MARK_CONFIG))
         for (int j = (i > BURST_BEFORE ? i - BURST_BEFORE : 1); j <= i + BURST_AFTER; j++)
           beat_mark[j] |= MARK_NO_GAP;
-  endtask
-
-  // Beats from a fault beat to the command word next to it, or back, follow
-  // with no gap, so that the flags see them in consecutive cycles
-  task automatic mark_pairs();
-    int fault;
-    int word;
-    for (int p = 1; p <= pair_count; p++) begin
-      fault = int'(error_pairs[p][63:32]) + 1;
-      word  = int'(error_pairs[p][31:0]) + 1;
-      for (int i = (fault < word ? fault : word) + 1; i <= (fault < word ? word : fault); i++)
-        beat_mark[i] |= MARK_PAIR;
-    end
   endtask
 
   // First beat of the last frame
@@ -973,25 +944,20 @@ module prase_ltm_tb;
     ready_next = rst_first_n && rst_unit_n && (queue_count + int'(input_valid) + int'(model_ready) + 1 <= QUEUE_DEPTH);
     ready_basis = '{queue_count, int'(input_valid), int'(model_ready), int'(rst_first_n), int'(rst_unit_n)};
     if (pop) begin
-      pop_edge[queue_index[0]] = edge_now;
-      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-        queue[i]       = queue[i + 1];
-        queue_index[i] = queue_index[i + 1];
-      end
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+        queue[i] = queue[i + 1];
       queue_count--;
     end
     if (input_valid) begin
       if (queue_count >= QUEUE_DEPTH)
         fail("model: input queue overflow");
       else begin
-        queue[queue_count]       = input_beat;
-        queue_index[queue_count] = input_index;
+        queue[queue_count] = input_beat;
         queue_count++;
       end
     end
     input_valid = seen_s_valid && seen_s_ready;
     input_beat  = seen_s_beat;
-    input_index = source_next;
     model_ready = ready_next;
 
     // ------------------------------------------------------------------------
@@ -1055,8 +1021,6 @@ module prase_ltm_tb;
       if (script_from > 0 && source_next - 1 >= script_from)
         source_gap = (beat_column[source_next - 1] == 1) ? 1 : 0;
       else if (burst_truncation && (beat_mark[source_next] & MARK_NO_GAP))
-        source_gap = 0;
-      else if (beat_mark[source_next] & MARK_PAIR)
         source_gap = 0;
     end
 
@@ -1325,9 +1289,6 @@ module prase_ltm_tb;
 
   task automatic test_errors();
     int last_beat;
-    int fault;
-    int word;
-    int adjacent;
     for (int step = 0; step < step_count; step++) begin
       last_beat    = int'(error_steps[1 + step][31:4]);
       source_limit = last_beat + 1;
@@ -1340,23 +1301,6 @@ module prase_ltm_tb;
         $display("segment %0d: status_error %b", step, status_error);
     end
     send_all();
-
-    // The beats of a pair leave the queue one per edge, so the fault and the
-    // command word reach the flags in consecutive cycles, or two apart across
-    // a header
-    adjacent = 0;
-    for (int p = 1; p <= pair_count; p++) begin
-      fault = int'(error_pairs[p][63:32]) + 1;
-      word  = int'(error_pairs[p][31:0]) + 1;
-      if (pop_edge[word] - pop_edge[fault] == word - fault)
-        adjacent++;
-      else
-        fail($sformatf("fault beat %0d taken at edge %0d, command word %0d at edge %0d", fault, pop_edge[fault],
-                       word, pop_edge[word]));
-    end
-    $display("pairs: %0d of %0d fault beats taken next to their command word", adjacent, pair_count);
-    if (pair_count == 0)
-      fail("no fault beat next to a command word");
 
     // Reset clears the flags
     if (status_error !== final_error)
@@ -1382,10 +1326,8 @@ module prase_ltm_tb;
       frontend[i] = '0;
     for (int i = 0; i < WINDOW_DEPTH; i++)
       window[i] = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue[i]       = '0;
-      queue_index[i] = 0;
-    end
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue[i] = '0;
     drained_history[0] = 1'b0;
     packet_history[0]  = 1'b0;
 

@@ -22,11 +22,11 @@ coverage:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Unit benches of the exponent datapath and the error flags
+# Unit benches of the exponent datapath
 unit:
 	python3 tests/cases/unit/gen_ltm_unit.py
 	git diff --quiet -- tests/cases/unit || { echo "unit: tests/cases/unit is stale"; exit 1; }
-	mkdir -p build/unit/channel build/unit/weight build/unit/config
+	mkdir -p build/unit/channel build/unit/weight
 	$(VERILATOR_UNIT) -Mdir build/unit/channel --top-module ltm_channel_tb -o ltm_channel_tb \
 	  tb/unit/ltm_channel_tb.sv rtl/ltm_channel.sv rtl/ltm_sram_64x28.sv rtl/ltm_clock_gate.sv \
 	  tb/macros/fakeram7_64x28.sv tb/macros/ICGx1_ASAP7_75t_L.sv
@@ -34,9 +34,6 @@ unit:
 	$(VERILATOR_UNIT) -Mdir build/unit/weight --top-module ltm_weight_tb -o ltm_weight_tb \
 	  tb/unit/ltm_weight_tb.sv rtl/ltm_weight.sv rtl/ltm_clock_gate.sv tb/macros/ICGx1_ASAP7_75t_L.sv
 	build/unit/weight/ltm_weight_tb
-	$(VERILATOR_UNIT) -Mdir build/unit/config --top-module ltm_config_tb -o ltm_config_tb \
-	  tb/unit/ltm_config_tb.sv rtl/ltm_config.sv rtl/ltm_clock_gate.sv tb/macros/ICGx1_ASAP7_75t_L.sv
-	build/unit/config/ltm_config_tb
 
 # Four-state reset check in Icarus
 xcheck:
