@@ -87,77 +87,127 @@ $(FLOW_DIR)/%/prase_ltm.odb: $(FLOW_DIR)/%/inputs.sha256
 	$(call TIMED,$*,$*) $(OPENROAD) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/$*/$*.log
 
 # ============================================================================
-# Release 1.0 base and the functional ECO of release 1.1
+# Base and ECOs
 # ============================================================================
 
-# The base is the routed 1.0 block, rebuilt by the same flow at the release's
-# thread count from a copy of the sources with the RTL change taken back out.
-# The copy is built as the release was, by a make of its own with the default
-# folders, since a nested make with other folders and file lists on its command
-# line gave another result in the clock tree stage's mirroring. The ECO copies
-# the changed cones into the base and reads only its final database.
-RELEASE_THREADS := 10
-BASE_SRC        := build/base/src
-BASE_DIR        := $(BASE_SRC)/build/flow
-BASE_PATCH      := flow/base/rtl_1.1.patch
-BASE_RECORD     := flow/base/release_1.0.sha256
-BASE_SOURCES    := Makefile design.json flow constraints rtl model/cases.mk tb/verify.mk
-ECO_DIR         := build/eco
-FINAL_DIR       := $(ECO_DIR)/final
-FINAL_DB        := $(FINAL_DIR)/prase_ltm.odb
+# The base is the frozen 1.0 design, built above. Each ECO starts from the
+# final database of the one before it, once that database matches its
+# committed fingerprint, and works in a folder of its own. Its sources are a
+# copy of the project with the patches of eco/ applied in order, so rtl/ and
+# the tests stay those of the frozen design.
+ECO_ROOT        := build/eco
+# The installed Python that has the klayout module
+PYTHON_EXE      ?= /opt/eda/bin/python3
 OPENROAD_PY     := setarch -R openroad -python -no_splash -exit
-ECO_TIMED        = /usr/bin/time -a -f "$(1) %e s %M kB" -o $(ECO_DIR)/runtime.txt
+ECO_TIMED        = /usr/bin/time -a -f "$(2) %e s %M kB" -o $(1)/runtime.txt
+SUBMAKE_ENV     := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u FLOW_DIR -u RTL_FILES -u HTAPS
 
-.PHONY: base base-src base-check eco
+ECO_PATCHES_1.1 := eco/1.1/change.patch
+ECO_PATCHES_1.2 := $(ECO_PATCHES_1.1)
 
-# Only the sources are renewed, so the base's own build folder and its stamps
-# stay in place
-base-src:
-	rm -rf $(BASE_SRC).new
-	mkdir -p $(BASE_SRC).new $(BASE_SRC)
-	cp -r --parents $(BASE_SOURCES) $(BASE_SRC).new/
-	patch -s -R -p1 -d $(BASE_SRC).new < $(BASE_PATCH)
-	for item in $(sort $(dir $(BASE_SOURCES)) $(BASE_SOURCES)); do \
-	    [[ $$item == ./ ]] || rm -rf $(BASE_SRC)/$$item; \
+.PHONY: base-check eco-synth-1.1 eco-1.1 eco-check-1.1 eco-1.2 eco-check-1.2
+
+base-check: $(call db,final)
+	flow/check_fingerprint.sh $(FLOW_DIR)/final/prase_ltm.def eco/base.sha256
+
+# Only files whose content changed are written again, so the copy's own
+# build folder and its stamps stay valid.
+eco-src-%: FORCE
+	rm -rf $(ECO_ROOT)/$*/src.new
+	mkdir -p $(ECO_ROOT)/$*/src.new $(ECO_ROOT)/$*/src
+	rsync -a --exclude /build --exclude /.git ./ $(ECO_ROOT)/$*/src.new/
+	for patch in $(ECO_PATCHES_$*); do \
+	    patch -s -p1 -d $(ECO_ROOT)/$*/src.new < $$patch; \
 	done
-	cp -r $(BASE_SRC).new/. $(BASE_SRC)/
-	rm -rf $(BASE_SRC).new
-
-base: base-src
-	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u FLOW_DIR -u RTL_FILES -u HTAPS \
-	    $(MAKE) final THREADS=$(RELEASE_THREADS)
-
-base-check: base
-	flow/check_base.sh $(BASE_DIR)/final/prase_ltm.def $(BASE_RECORD)
-
-eco_inputs := flow/eco_netlist.py flow/eco_compare.py flow/eco_patch.py flow/eco_place.tcl \
-              flow/eco_route.sh flow/eco_route.tcl flow/eco_splice.py flow/eco_drc.tcl \
-              flow/eco_finish.tcl flow/gds.py \
-              $(BASE_DIR)/final/prase_ltm.def $(BASE_DIR)/synth/prase_ltm.v $(FLOW_DIR)/synth/prase_ltm.v
-
-eco: $(FINAL_DB)
-
-$(ECO_DIR)/inputs.sha256: FORCE base-check $(call db,synth)
-	@flow/stamp.sh $@ $(FLOW_COMMON) $(eco_inputs)
-
-$(FINAL_DB): $(ECO_DIR)/inputs.sha256
-	rm -rf $(ECO_DIR)/compare $(ECO_DIR)/patch $(ECO_DIR)/verify $(FINAL_DIR) $(ECO_DIR)/runtime.txt
-	mkdir -p $(ECO_DIR)
-	$(call ECO_TIMED,compare) $(OPENROAD_PY) flow/eco_compare.py $(BASE_DIR)/synth/prase_ltm.odb \
-	    $(call db,synth) $(FLOW_DIR)/lib $(ECO_DIR)/compare 2>&1 | tee $(ECO_DIR)/compare.log
-	$(call ECO_TIMED,patch) $(OPENROAD_PY) flow/eco_patch.py $(BASE_DIR)/final/prase_ltm.odb \
-	    $(call db,synth) $(ECO_DIR)/compare/changed.txt $(FLOW_DIR)/lib $(ECO_DIR)/patch 2>&1 | tee $(ECO_DIR)/patch.log
-	ECO_DIR=$(ECO_DIR)/patch $(call ECO_TIMED,place) $(OPENROAD) flow/eco_place.tcl 2>&1 | tee $(ECO_DIR)/place.log
-	$(call ECO_TIMED,verify) $(OPENROAD_PY) flow/eco_compare.py $(ECO_DIR)/patch/placed.odb \
-	    $(call db,synth) $(FLOW_DIR)/lib $(ECO_DIR)/verify --equal 2>&1 | tee $(ECO_DIR)/verify.log
-	$(call ECO_TIMED,route) flow/eco_route.sh $(ECO_DIR)/patch $(BASE_DIR)/final/prase_ltm.def 2>&1 | tee $(ECO_DIR)/route.log
-	ECO_DIR=$(ECO_DIR)/patch FINAL_DIR=$(FINAL_DIR) $(call ECO_TIMED,finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_DIR)/finish.log
-	$(call ECO_TIMED,gds) klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/prase_ltm.def \
-	    -rd gds_file=$(FINAL_DIR)/prase_ltm.gds 2>&1 | tee $(ECO_DIR)/gds.log
+	rsync -rlc --delete --exclude /build $(ECO_ROOT)/$*/src.new/ $(ECO_ROOT)/$*/src/
+	rm -rf $(ECO_ROOT)/$*/src.new
 
 # ----------------------------------------------------------------------------
-# Checks and pictures
+# Release 1.1: per-bit clears of the error flags
 # ----------------------------------------------------------------------------
+
+ECO11_DIR   := $(ECO_ROOT)/1.1
+ECO11_SRC   := $(ECO11_DIR)/src
+ECO11_SYNTH := $(ECO11_SRC)/build/flow/synth
+ECO11_DB    := $(ECO11_DIR)/final/prase_ltm.odb
+
+eco-synth-1.1: eco-src-1.1
+	cd $(ECO11_SRC) && $(SUBMAKE_ENV) $(MAKE) synth THREADS=$(THREADS)
+
+eco11_inputs := flow/eco_netlist.py flow/eco_compare.py flow/eco_patch.py flow/eco_place.tcl \
+                flow/eco_route.sh flow/eco_route.tcl flow/eco_splice.py flow/eco_drc.tcl \
+                flow/eco_finish.tcl flow/gds.py eco/base.sha256 \
+                $(FLOW_DIR)/final/prase_ltm.def $(FLOW_DIR)/synth/prase_ltm.v $(ECO11_SYNTH)/prase_ltm.v
+
+eco-1.1: $(ECO11_DB)
+
+$(ECO11_DIR)/inputs.sha256: FORCE base-check eco-synth-1.1
+	@flow/stamp.sh $@ $(FLOW_COMMON) $(eco11_inputs)
+
+$(ECO11_DB): $(ECO11_DIR)/inputs.sha256
+	rm -rf $(ECO11_DIR)/compare $(ECO11_DIR)/patch $(ECO11_DIR)/verify $(ECO11_DIR)/final $(ECO11_DIR)/runtime.txt
+	$(call ECO_TIMED,$(ECO11_DIR),compare) $(OPENROAD_PY) flow/eco_compare.py $(FLOW_DIR)/synth/prase_ltm.odb \
+	    $(ECO11_SYNTH)/prase_ltm.odb $(FLOW_DIR)/lib $(ECO11_DIR)/compare 2>&1 | tee $(ECO11_DIR)/compare.log
+	$(call ECO_TIMED,$(ECO11_DIR),patch) $(OPENROAD_PY) flow/eco_patch.py $(FLOW_DIR)/final/prase_ltm.odb \
+	    $(ECO11_SYNTH)/prase_ltm.odb $(ECO11_DIR)/compare/changed.txt $(FLOW_DIR)/lib $(ECO11_DIR)/patch \
+	    2>&1 | tee $(ECO11_DIR)/patch.log
+	ECO_DIR=$(ECO11_DIR)/patch $(call ECO_TIMED,$(ECO11_DIR),place) $(OPENROAD) flow/eco_place.tcl \
+	    2>&1 | tee $(ECO11_DIR)/place.log
+	$(call ECO_TIMED,$(ECO11_DIR),verify) $(OPENROAD_PY) flow/eco_compare.py $(ECO11_DIR)/patch/placed.odb \
+	    $(ECO11_SYNTH)/prase_ltm.odb $(FLOW_DIR)/lib $(ECO11_DIR)/verify --equal 2>&1 | tee $(ECO11_DIR)/verify.log
+	$(call ECO_TIMED,$(ECO11_DIR),route) flow/eco_route.sh $(ECO11_DIR)/patch $(FLOW_DIR)/final/prase_ltm.def \
+	    2>&1 | tee $(ECO11_DIR)/route.log
+	ECO_DIR=$(ECO11_DIR)/patch FINAL_DIR=$(ECO11_DIR)/final ECO_CELLS='eco_*' \
+	    $(call ECO_TIMED,$(ECO11_DIR),finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO11_DIR)/finish.log
+	$(call ECO_TIMED,$(ECO11_DIR),gds) klayout -zz -r flow/gds.py -rd def_file=$(ECO11_DIR)/final/prase_ltm.def \
+	    -rd gds_file=$(ECO11_DIR)/final/prase_ltm.gds 2>&1 | tee $(ECO11_DIR)/gds.log
+
+eco-check-1.1: $(ECO11_DB)
+	flow/check_fingerprint.sh $(ECO11_DIR)/final/prase_ltm.def eco/1.1/database.sha256
+
+# ----------------------------------------------------------------------------
+# Release 1.2: spare cells
+# ----------------------------------------------------------------------------
+
+ECO12_DIR   := $(ECO_ROOT)/1.2
+ECO12_SRC   := $(ECO12_DIR)/src
+ECO12_DB    := $(ECO12_DIR)/final/prase_ltm.odb
+
+eco12_inputs := flow/eco_spares.tcl flow/eco_place.tcl flow/eco_route.sh flow/eco_route.tcl \
+                flow/eco_splice.py flow/eco_drc.tcl flow/eco_finish.tcl flow/gds.py \
+                eco/1.1/database.sha256 $(ECO11_DIR)/final/prase_ltm.def
+
+eco-1.2: $(ECO12_DB)
+
+$(ECO12_DIR)/inputs.sha256: FORCE eco-check-1.1
+	@flow/stamp.sh $@ $(FLOW_COMMON) $(eco12_inputs)
+
+$(ECO12_DB): $(ECO12_DIR)/inputs.sha256
+	rm -rf $(ECO12_DIR)/patch $(ECO12_DIR)/final $(ECO12_DIR)/runtime.txt
+	mkdir -p $(ECO12_DIR)/patch
+	SPARE_DB=$(ECO11_DB) ECO_DIR=$(ECO12_DIR)/patch $(call ECO_TIMED,$(ECO12_DIR),spares) \
+	    $(OPENROAD) flow/eco_spares.tcl 2>&1 | tee $(ECO12_DIR)/spares.log
+	ECO_DIR=$(ECO12_DIR)/patch $(call ECO_TIMED,$(ECO12_DIR),place) $(OPENROAD) flow/eco_place.tcl \
+	    2>&1 | tee $(ECO12_DIR)/place.log
+	$(call ECO_TIMED,$(ECO12_DIR),route) flow/eco_route.sh $(ECO12_DIR)/patch $(ECO11_DIR)/final/prase_ltm.def \
+	    2>&1 | tee $(ECO12_DIR)/route.log
+	ECO_DIR=$(ECO12_DIR)/patch FINAL_DIR=$(ECO12_DIR)/final ECO_CELLS='spare_*' \
+	    $(call ECO_TIMED,$(ECO12_DIR),finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO12_DIR)/finish.log
+	$(call ECO_TIMED,$(ECO12_DIR),gds) klayout -zz -r flow/gds.py -rd def_file=$(ECO12_DIR)/final/prase_ltm.def \
+	    -rd gds_file=$(ECO12_DIR)/final/prase_ltm.gds 2>&1 | tee $(ECO12_DIR)/gds.log
+
+eco-check-1.2: $(ECO12_DB)
+	flow/check_fingerprint.sh $(ECO12_DIR)/final/prase_ltm.def eco/1.2/database.sha256
+
+# ============================================================================
+# Own checks and pictures
+# ============================================================================
+
+# The own scripts read one final database, the release's by default. The
+# base's run gives FINAL_DIR and REPORT_DIR of the base.
+FINAL_DIR  ?= $(ECO12_DIR)/final
+FINAL_DB   := $(FINAL_DIR)/prase_ltm.odb
+REPORT_DIR ?= $(patsubst %/,%,$(dir $(FINAL_DIR)))/reports
 
 .PHONY: flow-check final-check early image image-route
 
@@ -168,12 +218,12 @@ flow-check: $(call db,place)
 	        $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/$$stage/check_floorplan.log; \
 	done
 
-# The same targets held against the base floorplan and the patched block
+# The same targets held against the base floorplan and the final block
 final-check: $(FINAL_DB)
 	mkdir -p $(REPORT_DIR)
 	status=0; \
 	for stage in floorplan final; do \
-	    database=$$([[ $$stage == final ]] && echo $(FINAL_DB) || echo $(BASE_DIR)/floorplan/prase_ltm.odb); \
+	    database=$$([[ $$stage == final ]] && echo $(FINAL_DB) || echo $(FLOW_DIR)/floorplan/prase_ltm.odb); \
 	    CHECK_STAGE=$$stage CHECK_DB=$$database CHECK_SETTINGS=flow/settings.tcl \
 	        $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORT_DIR)/check_$$stage.log || status=1; \
 	done; \
@@ -194,9 +244,7 @@ image-route: $(call db,route)
 # Own sign-off scripts
 # ----------------------------------------------------------------------------
 
-.PHONY: clock-report stage-slack cell-mix
-
-REPORT_DIR := $(ECO_DIR)/reports
+.PHONY: clock-report stage-slack cell-mix spare-report spare-report-fault own-base own-1.2
 
 clock-report: $(FINAL_DB)
 	mkdir -p $(REPORT_DIR)
@@ -219,9 +267,46 @@ cell-mix: $(FINAL_DB)
 	mkdir -p $(REPORT_DIR)
 	status=0; \
 	for stage in place final; do \
-	    database=$$([[ $$stage == final ]] && echo $(FINAL_DB) || echo $(BASE_DIR)/place/prase_ltm.odb); \
+	    database=$$([[ $$stage == final ]] && echo $(FINAL_DB) || echo $(FLOW_DIR)/place/prase_ltm.odb); \
 	    REPORT_DB=$$database REPORT_FILE=$(REPORT_DIR)/cell_mix_$$stage.txt \
 	        $(OPENROAD) scripts/cell_mix.tcl 2>&1 | tee $(REPORT_DIR)/cell_mix_$$stage.log || status=1; \
+	done; \
+	exit $$status
+
+# Groups, distances, clock leaves and ties of the spare cells
+spare-report: $(FINAL_DB)
+	mkdir -p $(REPORT_DIR)
+	REPORT_DB=$< REPORT_SPEF=$(FINAL_DIR)/prase_ltm.spef REPORT_FILE=$(REPORT_DIR)/spares.txt \
+	    $(OPENROAD) scripts/spare_report.tcl 2>&1 | tee $(REPORT_DIR)/spares.log
+
+# The same report on a copy with one spare output driven and one input
+# floating must fail
+spare-report-fault: $(FINAL_DB)
+	mkdir -p $(REPORT_DIR)/spare_fault
+	IN_DB=$< OUT_DB=$(REPORT_DIR)/spare_fault/prase_ltm.odb $(OPENROAD) tests/cases/spare_fault.tcl \
+	    2>&1 | tee $(REPORT_DIR)/spare_fault/make.log
+	if REPORT_DB=$(REPORT_DIR)/spare_fault/prase_ltm.odb REPORT_SPEF=$(FINAL_DIR)/prase_ltm.spef \
+	    REPORT_FILE=$(REPORT_DIR)/spare_fault/spares.txt $(OPENROAD) scripts/spare_report.tcl \
+	    > $(REPORT_DIR)/spare_fault/report.log 2>&1; then \
+	    echo "spare-report-fault: the report passed a database with a driven spare output"; \
+	    exit 1; \
+	fi
+	tail -5 $(REPORT_DIR)/spare_fault/report.log
+	echo "spare-report-fault: the report failed the bad database, as it must"
+
+OWN_SCRIPTS := final-check clock-report stage-slack cell-mix scan-flush
+
+own-base: $(call db,final)
+	status=0; \
+	for target in $(OWN_SCRIPTS); do \
+	    $(MAKE) $$target FINAL_DIR=$(FLOW_DIR)/final REPORT_DIR=$(FLOW_DIR)/reports || status=1; \
+	done; \
+	exit $$status
+
+own-1.2: $(ECO12_DB)
+	status=0; \
+	for target in $(OWN_SCRIPTS) spare-report spare-report-fault; do \
+	    $(MAKE) $$target FINAL_DIR=$(ECO12_DIR)/final REPORT_DIR=$(ECO12_DIR)/reports || status=1; \
 	done; \
 	exit $$status
 
@@ -231,7 +316,7 @@ cell-mix: $(FINAL_DB)
 
 .PHONY: views
 
-VIEW_DIR    := $(ECO_DIR)/views
+VIEW_DIR    := $(patsubst %/,%,$(dir $(FINAL_DIR)))/views
 VIEW_FILES  := prase_ltm.lef prase_ltm_func.sdc prase_ltm_shift.sdc \
                prase_ltm_ss.lib prase_ltm_tt.lib prase_ltm_ff.lib \
                prase_ltm.v prase_ltm.spef prase_ltm.gds
@@ -265,7 +350,7 @@ views: $(FINAL_DB)
 
 .PHONY: integration-tables
 
-SIGNOFF_DIR ?= build/signoff/full
+SIGNOFF_DIR ?= $(ECO12_DIR)/signoff
 TABLES_ENV   = TABLES_DB=$(FINAL_DB) TABLES_VIEWS=$(VIEW_DIR)
 
 # Each corner is timed in a run of its own, as for the Liberty models, and a
@@ -286,17 +371,24 @@ integration-tables: views
 include model/cases.mk
 include tb/verify.mk
 
+# The model, cases, unit benches, bench, mutants and coverage of the 1.1 copy
+.PHONY: eco-function-1.1
+eco-function-1.1: eco-src-1.1
+	cd $(ECO11_SRC) && $(SUBMAKE_ENV) $(MAKE) check-model unit function
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Function checks first, then the flow through placement with its own checks
+# Function checks of the frozen design and of the 1.1 copy first, then the
+# flow through placement with its own checks
 .PHONY: ci
 ci:
 	$(MAKE) check-model
 	$(MAKE) unit
 	$(MAKE) xcheck
-	$(MAKE) function
+	$(MAKE) bench
+	$(MAKE) eco-function-1.1
 	$(MAKE) place
 	$(MAKE) flow-check
 	$(MAKE) scan-flush SCAN_FLUSH_DB=$(call db,place)
@@ -313,26 +405,72 @@ SCAN_FLUSH_DB ?= $(FINAL_DB)
 # The database is no prerequisite, so this target never starts a flow stage.
 # The flush fails when the database is missing.
 scan-flush:
-	scripts/scan_flush.sh $(SCAN_FLUSH_DB)
+	mkdir -p $(REPORT_DIR)
+	scripts/scan_flush.sh $(SCAN_FLUSH_DB) 2>&1 | tee $(REPORT_DIR)/scan_flush.log
+
+# ============================================================================
+# DRC coverage of the changed windows
+# ============================================================================
+
+.PHONY: drc-coverage
+
+# Each draw of the deck covers 57 of the die's 285 windows. The seeds are
+# drawn four at a time until every window that holds a spare group or a tie
+# net has been drawn once, counting the draw of the full sign-off run.
+DRC_SEEDS   := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21
+DRC_DIR     := $(ECO12_DIR)/drc
+
+drc-coverage: $(ECO12_DB)
+	mkdir -p $(DRC_DIR)
+	scripts/spare_boxes.py $(ECO12_DIR)/final/prase_ltm.def \
+	    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef) > $(DRC_DIR)/boxes.txt
+	runs=$(ECO12_DIR)/signoff; \
+	set -- $(DRC_SEEDS); \
+	while true; do \
+	    if $(PYTHON_EXE) scripts/drc_windows.py 19 15 --boxes $(DRC_DIR)/boxes.txt $$runs \
+	        > $(DRC_DIR)/coverage.txt 2>&1; then \
+	        cat $(DRC_DIR)/coverage.txt; \
+	        exit 0; \
+	    fi; \
+	    [[ $$# -gt 0 ]] || { cat $(DRC_DIR)/coverage.txt; exit 1; }; \
+	    batch=(); \
+	    while [[ $$# -gt 0 && $${#batch[@]} -lt 4 ]]; do batch+=($$1); shift; done; \
+	    for seed in "$${batch[@]}"; do \
+	        (cd $(ECO12_SRC) && signoff run eco/1.2/prase_ltm.toml --only drc --seed $$seed -j 3 \
+	            --out ../drc/seed_$$seed > ../drc/seed_$$seed.log 2>&1) & \
+	    done; \
+	    wait; \
+	    for seed in "$${batch[@]}"; do \
+	        grep -q "SIGNOFF PARTIAL" $(DRC_DIR)/seed_$$seed.log || { tail -20 $(DRC_DIR)/seed_$$seed.log; exit 1; }; \
+	        runs="$$runs $(DRC_DIR)/seed_$$seed"; \
+	    done; \
+	done
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-base signoff-1.1 signoff-1.2
 
-# The layout paths in the configuration follow the folders through its variables.
-SIGNOFF_VARS := -D flow=$(FLOW_DIR) -D base=$(BASE_DIR) -D eco=$(ECO_DIR)
+# The base is signed off with the block's configuration, each ECO from its
+# own copy with its own configuration and output folder.
+signoff-base: $(call db,final)
+	signoff run signoff/prase_ltm.toml -D flow=$(FLOW_DIR) -j $(THREADS) --out build/signoff/base
 
-signoff-run: $(FINAL_DB)
-	signoff run signoff/prase_ltm.toml $(SIGNOFF_VARS) -j $(THREADS) --out build/signoff/full
+signoff-1.1: $(ECO11_DB) eco-src-1.1
+	cd $(ECO11_SRC) && signoff run eco/1.1/prase_ltm.toml -D base=$(abspath $(FLOW_DIR)) -j $(THREADS) --out ../signoff
 
-# From a clean checkout the base is rebuilt to GDS, matched against the
-# release and patched first. Every check then runs, even after another has
-# failed, and the target fails if any did.
-signoff: $(FINAL_DB)
+signoff-1.2: $(ECO12_DB) eco-src-1.2
+	cd $(ECO12_SRC) && signoff run eco/1.2/prase_ltm.toml -j $(THREADS) --out ../signoff
+
+# From a clean checkout the base is rebuilt to GDS and matched against its
+# fingerprint, then 1.1 and 1.2 are applied in turn. The base's sign-off runs
+# beside the ECOs. Every check then runs, even after another has failed, and
+# the target fails if any did.
+signoff:
 	status=0; \
-	for target in signoff-run views final-check clock-report stage-slack cell-mix scan-flush xcheck; do \
+	$(MAKE) -k -j 3 signoff-base signoff-1.2 signoff-1.1 || status=1; \
+	for target in eco-check-1.2 own-base views own-1.2 drc-coverage xcheck; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

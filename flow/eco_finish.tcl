@@ -67,8 +67,12 @@ report_worst_slack -min >> $final_dir/slack.txt
 report_tns -min >> $final_dir/slack.txt
 puts [exec cat $final_dir/slack.txt]
 
-# Paths through the patch
-set patch_cells [get_cells eco_*]
+# Paths through the new cells
+set eco_cells   [expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "eco_*"}]
+set patch_cells [get_cells $eco_cells]
+if {[llength $patch_cells] == 0} {
+    error "eco_finish: no cell matches $eco_cells"
+}
 report_checks -path_delay max -scenes ss -through [get_pins -of_objects $patch_cells -filter "direction == output"] \
     -group_path_count 10 -endpoint_path_count 1 -format end > $final_dir/patch_setup.txt
 report_checks -path_delay min -scenes ff -through [get_pins -of_objects $patch_cells -filter "direction == output"] \

@@ -4,7 +4,7 @@
 # Supply feed points of the SoC bump array
 # ============================================================================
 
-# Prints the [power] table of signoff/prase_ltm.toml. The bumps form a
+# Prints the [power] table of signoff/prase_ltm_block.toml. The bumps form a
 # checkerboard whose rails alternate along every row and column, centred on
 # the die. Each pad feeds every M9 strap of its own rail that lies wholly under
 # it, at points 3 um apart along the strap. The straps lie inside the core.

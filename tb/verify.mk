@@ -24,8 +24,11 @@ function:
 
 # Unit benches of the exponent datapath
 unit:
+	rm -rf build/unit/committed
+	mkdir -p build/unit
+	cp -r tests/cases/unit build/unit/committed
 	python3 tests/cases/unit/gen_ltm_unit.py
-	git diff --quiet -- tests/cases/unit || { echo "unit: tests/cases/unit is stale"; exit 1; }
+	diff -r -q build/unit/committed tests/cases/unit || { echo "unit: tests/cases/unit is stale"; exit 1; }
 	mkdir -p build/unit/channel build/unit/weight
 	$(VERILATOR_UNIT) -Mdir build/unit/channel --top-module ltm_channel_tb -o ltm_channel_tb \
 	  tb/unit/ltm_channel_tb.sv rtl/ltm_channel.sv rtl/ltm_sram_64x28.sv rtl/ltm_clock_gate.sv \
