@@ -9,7 +9,9 @@ The architecture was reviewed against the statement of work before design
 work, by readings of ordinary operation, of limits, errors and mode changes,
 and of the budgets. A second reading of the specification followed, and the
 plan of release 1.1, a functional ECO of the routed 1.0 database, was read in
-the same way (E1 to E5). Each finding below names the failing case, its
+the same way (E1 to E5), as was the plan of release 1.2, which makes the base
+repeatable, lays out the ECOs as patches on the frozen design and adds spare
+cells (S1 to S5). Each finding below names the failing case, its
 severity, the fix that was made and the testbench run or flow report that
 covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
 
@@ -158,24 +160,74 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        same-cycle priority (set wins) is tested in the ``ltm_config`` unit
        testbench.
      - errors (segments 19 to 41 and the fault and clear order check) in the
-       1.1 bench and function runs (``make bench``, ``make function``),
-       tb/unit/ltm_config_tb.sv (``make unit``), and the mutants check of the
-       function run on the 1.1 RTL, whose draw has no mutant in the flag
+       bench and function runs of the 1.1 copy, tb/unit/ltm_config_tb.sv
+       (its ``make unit``, both through ``make eco-function-1.1``), and the
+       mutants check of the function run on the 1.1 RTL, whose draw has no mutant in the flag
        logic, with the faults made by hand in doc/verification.rst, section 5.3
    * - E4
      - The base and the 1.1 build share one folder and one record.
      - serious
-     - The base is built in its own folder from rtl/, with the committed RTL
-       difference applied in reverse.
-     - runs/eco_1.1.rst: the base (build/base/src) and the ECO (build/eco)
-       have folders of their own, and the sign-off run names the 1.1 netlist;
-       a clean-checkout ``make signoff`` stops at the base check, since no
-       rebuild reproduced the release (open)
+     - Corrected in release 1.2. rtl/, the model, the cases and the benches
+       are those of the frozen design, which is built in build/flow. The 1.1
+       change is the forward patch eco/1.1/change.patch, applied by make to a
+       copy in build/eco/1.1/src, and 1.1 has its own sign-off configuration
+       (eco/1.1/prase_ltm.toml) and output folder.
+     - runs/release_1.2.rst: ``make signoff`` from a clean checkout signs off
+       the base, 1.1 and 1.2 each from its own folder, and CI runs the bench
+       of the frozen design and the benches, mutants and coverage of the 1.1
+       copy (``make eco-function-1.1``)
    * - E5
      - Nothing checks that the rebuilt base is the released database.
      - serious
-     - Before it is patched, the base is compared with a committed fingerprint
-       of the released DEF.
-     - runs/eco_1.1.rst: flow/check_base.sh was seen to fail on a changed DEF,
-       and stopped two rebuilt bases that mirrored one cell fewer in the clock
-       tree stage
+     - Before an ECO starts, the database before it is compared with a
+       committed fingerprint of its final DEF (eco/base.sha256 and
+       eco/1.1/database.sha256), and a mismatch stops the ECO. Since release
+       1.2 the base fingerprint is that of the repeatable rebuild.
+     - runs/release_1.2.rst: flow/check_fingerprint.sh seen to fail on a
+       changed DEF, and the fingerprint matched by a second clean build
+   * - S1
+     - The spare flip-flops fail ``frozen`` clock_tree, which counts each
+       added register, if ``except`` names only the fill that the spares
+       replace.
+     - serious
+     - The 1.2 configuration lists the spare flip-flops under one pattern
+       (``spare_*_flop``) with its reason, and no fill names.
+     - runs/release_1.2.rst: the 1.2 sign-off with ``frozen`` passing
+   * - S2
+     - An archive of the released DEF and netlist lacks the synthesized
+       netlist and the earlier stages that the ECO and the own checks read,
+       and a database from another run would pass a DEF checksum.
+     - serious
+     - No archive is kept. The base is rebuilt by a repeatable flow, and the
+       fingerprint is checked on the rebuilt database that the ECO reads.
+     - runs/release_1.2.rst: two clean builds with equal final checksums, and
+       the fingerprint check seen to fail on a changed DEF
+   * - S3
+     - Committed release databases are out of scope, so the base must be
+       rebuilt, and no rebuild repeated release 1.0.
+     - serious
+     - Every OpenROAD run of the flow and of the ECO stages runs with address
+       randomisation off (``setarch -R``) at the Makefile's thread count. The
+       rebuilt base is signed off again, and its fingerprint replaces that of
+       1.0. The GDS of 1.0 and 1.1 as handed off cannot be rebuilt.
+     - runs/release_1.2.rst: the clock tree stage run four times from one
+       placed database, and two complete builds, one under load
+   * - S4
+     - Each DRC draw covers 57 of 285 windows and favours windows with many
+       signal wires, so the windows of the change may never be drawn.
+     - serious
+     - A fixed seed list in the Makefile (``make drc-coverage``) is drawn
+       until every window that holds a spare group or a tie net has been
+       drawn once. A window never drawn is listed as open.
+     - runs/drc_coverage.rst, section 2
+   * - S5
+     - The nearest clock leaf of a spare group is often gated, and leaves near
+       the macro branch run early at FF, so a spare flip-flop hung there can
+       break ``equiv`` or hold.
+     - serious
+     - The spare flip-flop is the scan stage's type with D, SI, SE and its
+       clock tied low. The spare report gives each group's nearest leaf that
+       no clock gate controls, with its FF arrival, and the own checks leave
+       a spare out only while its output is open.
+     - the spare report (``make spare-report``) in runs/release_1.2.rst, and
+       the sign-off of the first change that uses a spare

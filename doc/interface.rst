@@ -146,8 +146,8 @@ Addresses not listed, and horizontal coefficients above ``hc<h>``, do not
 exist. A register takes only the bits listed above and ignores the other data
 bits, and the range check applies to the listed bits alone.
 
-A command word clears the ``status_error`` bits selected by its bits 4:0, as
-listed below. A 0 leaves its bits unchanged, several 1s may be written in one
+Release 1.1 and later. A command word clears the ``status_error`` bits
+selected by its bits 4:0, as listed below. A 0 leaves its bits unchanged, several 1s may be written in one
 word, and a clear of a bit that is not set has no effect.
 
 ==========  ==============================================
@@ -160,6 +160,11 @@ bit         effect of a 1
 4           clears ``status_error[3]`` alone
 27:5        none, ignored
 ==========  ==============================================
+
+Release 1.0, the frozen design in rtl/, takes bit 0 of the command word alone
+(a 1 clears every ``status_error`` bit) and ignores bits 27:1. Release 1.1
+changes only this register, as the patch eco/1.1/change.patch, and release 1.2
+changes no function. The rest of this specification holds for every release.
 
 5 Status
 ========

@@ -873,21 +873,25 @@ alone, and it changes the base layers at the new cells only.
 10.1 Base
 ---------
 
-The base is the routed and repaired 1.0 block of commit ef1618e. It is rebuilt
-by the unchanged flow at ten threads in build/base/src, a copy of the sources
-with flow/base/rtl_1.1.patch applied in reverse, by a make of its own with the
-default folders, as the release was built. Before anything is patched, the
-SHA-256 checksum of its DEF is compared with flow/base/release_1.0.sha256,
-and a mismatch stops the ECO. The 1.1 synthesis, CI and the ECO use their
-own folders, so none of them writes into the base. Two rebuilds mirrored one
-cell fewer than the release in the clock tree stage and missed the checksum,
-so release 1.1 was patched on a copy of the released database
-(runs/eco_1.1.rst).
+The base is the frozen 1.0 design (RTL of commit 90f27fc) as it stands in
+rtl/, with its model, cases and benches, and ``make`` builds it in build/flow.
+The 1.1 change is the forward patch eco/1.1/change.patch of the RTL, model,
+cases and benches. Make applies it to a copy of the project in
+build/eco/1.1/src, where the 1.1 RTL is synthesized and its benches run. The
+ECO starts from the base's final database once its DEF matches the committed
+fingerprint eco/base.sha256, and a mismatch stops it. Every folder of the ECO
+lies under build/eco/1.1, so nothing writes into the base.
+
+The layout handed off as release 1.1 was patched on the released 1.0 database
+(runs/eco_1.1.rst), since no rebuild then repeated it. Since release 1.2 the
+flow is repeatable (section 11.1), and the base and 1.1 are a new layout of
+the same design.
 
 10.2 Patch
 ----------
 
-The steps of the ECO stage (``make eco``, folder build/eco) are listed below.
+The steps of the ECO stage (``make eco-1.1``, folder build/eco/1.1) are listed
+below.
 
 =======================  ===================================================================
 step                     action
@@ -921,6 +925,9 @@ round. On the release 1.1 run one round was clean (runs/eco_1.1.rst).
 
 Repair, if any were needed, is limited to swaps of like cells with the base
 cells locked. The final stage of the flow is never run on the patched
-database. The sign-off configuration names the 1.1 netlist and the ECO
-database, with a ``frozen`` table whose start is the base and which lists the
-gates that the patch removes. The figures of the run are in runs/eco_1.1.rst.
+database. The sign-off configuration of the ECO (eco/1.1/prase_ltm.toml, run
+from the copy) names the 1.1 netlist and the ECO database, with a ``frozen``
+table whose start is the base and which lists the gates that the patch
+removes, and its own goals of no cell moved or resized. The figures of the
+handed-off run are in runs/eco_1.1.rst, and those of the rebuilt 1.1 in
+runs/release_1.2.rst.

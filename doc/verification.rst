@@ -14,6 +14,15 @@ outputs are sampled at the falling edge of ``clk``. A cycle model of the input
 queue, sequencer, credits, front end, window and output FIFO predicts every
 control output for every cycle and the pixel that each output beat must carry.
 
+The frozen 1.0 design keeps its testbench, model and cases in tb/, model/
+and tests/cases/. Release 1.1 changes them by the patch eco/1.1/change.patch,
+and ``make eco-function-1.1`` applies it to a copy of the project in
+build/eco/1.1/src and runs the model check, the unit testbenches and the
+function checks there. This summary describes the 1.1 sources. The fault and
+clear order check, the errors segments from 19 on and section 5 belong to 1.1
+alone, and everything else holds for 1.0 too. CI runs the bench of the frozen
+design (``make bench``) and the whole function run of the 1.1 copy.
+
 1.1 Checks
 ----------
 
@@ -93,9 +102,8 @@ must be regenerated with ``make -f model/cases.mk cases`` when it changes.
 The function run of the release 1.1 sources, that is the RTL with per-bit
 clears and the testbench and cases of section 5 (``signoff run
 signoff/prase_ltm.toml --only lock,design,bench,mutants,coverage -j 4``, as
-``make function`` runs it), gave the results below with SIGNOFF PARTIAL and
-every check that it ran passing. The bench run of the same sources (``--only
-lock,design,bench``, as ``make bench`` runs it) passed all twelve runs.
+``make eco-function-1.1`` runs it in the 1.1 copy), gave the results below
+with SIGNOFF PARTIAL and every check that it ran passing.
 
 The draw on the 1.1 RTL is that of release 1.0 mutant for mutant, with the
 same numbers, changes and verdicts as the release sign-off run (``make
@@ -406,9 +414,9 @@ between its header and the command word.
 
 tb/unit/ltm_config_tb.sv drives the beat, ``other_beat`` and ``error_set``
 inputs of ``ltm_config`` directly and checks ``status_error`` after every
-command word. It is built with Verilator by ``make unit``, beside the channel
-and weight testbenches, and passed 32,789 checks in a scratch checkout of the
-1.1 sources. Its cases are listed below.
+command word. It is built with Verilator by ``make unit`` of the 1.1 copy,
+beside the channel and weight testbenches, and passed 32,789 checks there
+(``make eco-function-1.1``). Its cases are listed below.
 
 ====================================================  =======================================
 case                                                  expected
