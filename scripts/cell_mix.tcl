@@ -6,6 +6,7 @@
 # Run as: REPORT_DB=ODB REPORT_FILE=TXT openroad -exit scripts/cell_mix.tcl
 
 source flow/settings.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 foreach name {REPORT_DB REPORT_FILE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -32,7 +33,12 @@ set dbu [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Taps, fill and decap are physical only and are left out of the mix. Taps
-# count towards utilization, as sign-off counts it.
+# count towards utilization, as sign-off counts it. Spare cells stay out of
+# the mix while their output is open, but their area is cell area.
+set spares      [spare_cells $block]
+set spare_open  0
+set spare_flops 0
+set spare_used  0
 set counts [dict create L 0 R 0 SL 0 other 0]
 set area   [dict create cells 0.0 taps 0.0 macros 0.0]
 foreach inst [$block getInsts] {
@@ -52,6 +58,14 @@ foreach inst [$block getInsts] {
         continue
     }
     dict set area cells [expr {[dict get $area cells] + $size}]
+    if {[dict exists $spares [$inst getName]]} {
+        if {[dict get $spares [$inst getName]] eq "open"} {
+            incr spare_open
+            if {[string match SDF* [$master getName]]} { incr spare_flops }
+            continue
+        }
+        incr spare_used
+    }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
         dict incr counts $flavour
     } else {
@@ -79,8 +93,16 @@ foreach {key label} {L LVT R RVT SL SLVT other other} {
     puts $report [format "%-16s %8d  %5.1f %%" $label [dict get $counts $key] [expr {100.0 * [dict get $counts $key] / $total}]]
 }
 puts $report [format "%-16s %8d" "cells" $total]
+if {[dict size $spares]} {
+    puts $report [format "%-16s %8d  left out of the shares, output open, %d flop(s) among them" \
+        "spare cells" $spare_open $spare_flops]
+    puts $report [format "%-16s %8d  in the shares, output used" "spare cells used" $spare_used]
+} else {
+    puts $report [format "%-16s %8d  none found" "spare cells" 0]
+}
 puts $report ""
-puts $report [format "%-16s %10.1f um2" "cell area" [dict get $area cells]]
+puts $report [format "%-16s %10.1f um2%s" "cell area" [dict get $area cells] \
+    [expr {[dict size $spares] ? "  spare cells included" : ""}]]
 puts $report [format "%-16s %10.1f um2" "tap area" [dict get $area taps]]
 puts $report [format "%-16s %10.1f um2" "macro area" [dict get $area macros]]
 puts $report [format "%-16s %10.1f um2" "core area" $core_area]

@@ -271,6 +271,8 @@ verdict [expr {$high == 0}] routing/top_layer "$high signal net(s) above [lindex
 # Scan chains
 # ----------------------------------------------------------------------------
 
+source [file dirname [info script]]/spare_cells.tcl
+
 # A chain runs from scan_in[i] through SI and QN of each scan flop to
 # scan_out[i]. Buffers that placement adds on the way are followed.
 proc next_flops {net} {
@@ -304,11 +306,25 @@ proc reaches_port {net port} {
 }
 
 # Placement may resize a scan flop or change its flavour, so every SDFH counts.
+# Spare flops are on no chain and are left out while their output is open.
 set scan_family [regsub {x[0-9].*$} $scan_flop {*}]
 if {$stage in {place final}} {
+    set spares     [spare_cells $block]
+    set spare_open {}
     set total 0
     foreach inst [$block getInsts] {
-        if {[string match $scan_family [[$inst getMaster] getName]]} { incr total }
+        if {![string match $scan_family [[$inst getMaster] getName]]} continue
+        if {[dict exists $spares [$inst getName]] && [dict get $spares [$inst getName]] eq "open"} {
+            lappend spare_open [$inst getName]
+            continue
+        }
+        incr total
+    }
+    if {[dict size $spares]} {
+        puts [format "%-4s %-24s %s" note chain/spares \
+            "spare flops left out: [llength $spare_open] (output open) of [dict size $spares] spare cells, [lrange $spare_open 0 9]"]
+    } else {
+        puts [format "%-4s %-24s %s" note chain/spares "no spare cells found"]
     }
     set lengths {}
     set seen [dict create]
@@ -333,7 +349,16 @@ if {$stage in {place final}} {
     }
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     verdict [expr {$spread <= 1}] chain/balance "lengths $lengths"
-    verdict [expr {[dict size $seen] == $total}] chain/coverage "[dict size $seen] of $total scan flops on a chain"
+    set off {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match $scan_family [[$inst getMaster] getName]] && ![dict exists $seen $inst]
+            && $name ni $spare_open} {
+            lappend off $name
+        }
+    }
+    verdict [expr {[dict size $seen] == $total}] chain/coverage \
+        "[dict size $seen] of $total scan flops on a chain[expr {[llength $off] ? ", off: [lrange $off 0 9]" : ""}]"
 } else {
     puts "note chains are stitched after global placement and checked at the place stage"
 }

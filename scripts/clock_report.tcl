@@ -9,6 +9,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source [file dirname [info script]]/spare_cells.tcl
 set_thread_count $threads
 
 foreach name {REPORT_DB REPORT_DIR CORNER MODE} {
@@ -110,14 +111,35 @@ if {[llength $pins] < 100} {
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
 
+# Spare flops have their clock tied low and stay out of the count while
+# their output is open. Once it drives logic a spare flop is a register.
+set spares      [spare_cells $block]
+set spare_open  {}
+set spare_used  {}
+dict for {name state} $spares {
+    if {![string match SDF* [[[$block findInst $name] getMaster] getName]]} continue
+    if {$state eq "open"} { lappend spare_open $name } else { lappend spare_used $name }
+}
+
 set registers {}
 set macros    {}
+set on_tree   [dict create]
 foreach name $pins {
     set inst [$block findInst [file dirname $name]]
     if {[[$inst getMaster] isBlock]} {
         lappend macros $name
     } elseif {[string match SDF* [[$inst getMaster] getName]] && [file tail $name] eq "CLK"} {
-        lappend registers $name
+        dict set on_tree [$inst getName] 1
+        if {[$inst getName] ni $spare_open} { lappend registers $name }
+    }
+}
+
+# A register off the tree counts as unclocked
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_tree $name]
+        && $name ni $spare_open} {
+        lappend registers $name/CLK
     }
 }
 
@@ -138,8 +160,24 @@ puts $report "Clock tree of [file tail $database], mode $mode, corner $corner"
 puts $report "Parasitics: [expr {$routed ? {extracted} : {estimated from placement}}]"
 puts $report ""
 
+# Spare cells
+if {[dict size $spares]} {
+    set groups [lsort -unique [regsub -all {spare_(g[0-9]+)_\S+} [dict keys $spares] {\1}]]
+    puts $report [format "%-28s %8d  %s" "spare cells" [dict size $spares] "(groups [join $groups {, }])"]
+    puts $report [format "%-28s %8d  %s" "spare flops left out" [llength $spare_open] "(output open)"]
+    puts $report [format "%-28s %8d  %s" "spare flops counted" [llength $spare_used] "(output used)"]
+} else {
+    puts $report [format "%-28s %8d  %s" "spare cells" 0 "(none found)"]
+}
+
 set failed 0
 set clocked [latencies $registers]
+set clocked_names [dict create]
+foreach entry $clocked { dict set clocked_names [lindex $entry 0] 1 }
+set unclocked {}
+foreach name $registers {
+    if {![dict exists $clocked_names $name]} { lappend unclocked $name }
+}
 if {![llength $clocked]} {
     puts $report "No register clock pin has a propagated clock."
     set failed 1
@@ -149,7 +187,10 @@ if {![llength $clocked]} {
     set low   [lindex [lsort -real -index 2 $clocked] 0]
     set high  [lindex [lsort -real -index 2 $clocked] end]
     puts $report [format "%-28s %8s" "registers clocked" [llength $clocked]]
-    puts $report [format "%-28s %8s" "registers unclocked" [expr {[llength $registers] - [llength $clocked]}]]
+    puts $report [format "%-28s %8s" "registers unclocked" [llength $unclocked]]
+    foreach name [lrange $unclocked 0 19] {
+        puts $report "  $name[expr {[file dirname $name] in $spare_used ? {  (spare, output used)} : {}}]"
+    }
     puts $report [format "%-28s %8.1f ps  %s" "insertion delay, least" [lindex $low 2] [lindex $low 0]]
     puts $report [format "%-28s %8.1f ps" "insertion delay, mean" $mean]
     puts $report [format "%-28s %8.1f ps  %s" "insertion delay, most" [lindex $high 2] [lindex $high 0]]
@@ -190,7 +231,7 @@ close $report
 puts [exec cat $::env(REPORT_DIR)/clock_${mode}_$corner.txt]
 
 if {$failed} {
-    error "clock_report: [expr {[llength $registers] - [llength $clocked]}] of [llength $registers] registers have no propagated clock in $mode mode at $corner"
+    error "clock_report: [llength $unclocked] of [llength $registers] registers have no propagated clock in $mode mode at $corner, first unclocked [lindex $unclocked 0]"
 }
 if {[llength $over] && $slew_binding} {
     error "clock_report: [llength $over] clock tree pins over $slew_limit_ps ps at $corner in $mode mode"

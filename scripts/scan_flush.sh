@@ -65,6 +65,8 @@ cat "$out/netlist.log"
 for file in prase_ltm.v physical_cells.v scan_chains.hex; do
   [ -s "$out/$file" ] || fail "openroad wrote no $out/$file"
 done
+spares=$(grep -m1 -E "^scan_netlist: (no spare cells found|[0-9]+ spare cells)" "$out/netlist.log") \
+  || fail "no spare cell count in $out/netlist.log"
 netlist=${netlist:-$out/prase_ltm.v}
 
 # ----------------------------------------------------------------------------
@@ -104,4 +106,5 @@ echo "netlist $netlist, $((SECONDS - start)) s"
 
 grep -q "^SCAN FLUSH FAIL" "$out/sim.log" && fail "$(grep -m1 '^SCAN FLUSH FAIL' "$out/sim.log" | cut -d' ' -f4-)"
 grep -q "^SCAN FLUSH PASS" "$out/sim.log" || fail "simulation ended without a verdict"
+echo "${spares#scan_netlist: }"
 echo "SCAN FLUSH PASS"

@@ -7,6 +7,7 @@
 # environment. Any fault ends the run with a message and exit code 1.
 
 source flow/settings.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 proc give_up {message} {
     puts "scan_netlist: $message"
@@ -63,9 +64,33 @@ proc driver {net} {
     return NULL
 }
 
+# Spare flops belong to no chain and are left out while their output is
+# open. A spare flop that drives logic must be on a chain like any other.
+set spares     [spare_cells $block]
+set spare_open {}
+set spare_used {}
 set scan_total 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} { incr scan_total }
+    if {[$inst findITerm SI] eq "NULL"} continue
+    set name [$inst getName]
+    if {[dict exists $spares $name]} {
+        if {[dict get $spares $name] eq "open"} {
+            lappend spare_open $name
+            continue
+        }
+        lappend spare_used $name
+    }
+    incr scan_total
+}
+if {[dict size $spares]} {
+    puts "scan_netlist: [dict size $spares] spare cells, spare flops left out: [llength $spare_open] (output open)"
+    foreach name $spare_open { puts "  $name" }
+    if {[llength $spare_used]} {
+        puts "scan_netlist: spare flops counted as scan flops: [llength $spare_used] (output used)"
+        foreach name $spare_used { puts "  $name" }
+    }
+} else {
+    puts "scan_netlist: no spare cells found"
 }
 
 set lengths  {}
@@ -114,7 +139,14 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > 1} { give_up "chains are out of balance, lengths $lengths" }
 set chained [tcl::mathop::+ {*}$lengths]
-if {$chained != $scan_total} { give_up "$chained of $scan_total scan flops are on a chain" }
+if {$chained != $scan_total} {
+    set off {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst findITerm SI] ne "NULL" && ![dict exists $seen $name] && $name ni $spare_open} { lappend off $name }
+    }
+    give_up "$chained of $scan_total scan flops are on a chain, off the chains: [lrange $off 0 9]"
+}
 
 # The report of the flow that built the database, when there is one
 set stitch_report [file dirname [file dirname $database]]/stitch/scan_chains.txt
