@@ -12,7 +12,8 @@
 # round, with the next seed, on the last round's DEF with every other wire
 # held; from the fourth round on, so are the signal nets within 0.15 um of the
 # marker. Nets that the router leaves with markers are released in the same
-# way. Ten rounds at most.
+# way, with the signal nets near a marker on an obstruction. Ten rounds at
+# most.
 
 set -euo pipefail
 
@@ -136,6 +137,11 @@ else:
     found = markers(work + "/drc.rpt")
     label = "router marker"
     held = nets_of(found) - set(listed)
+    # An obstruction is a held M2 or M3 shape, so the signal nets that pass
+    # by such a marker are released with it
+    blocked = {marker for marker in found if "obstruction:" in marker[2]}
+    if blocked:
+        held |= nets_near(work + "/placed.def", blocked, 0.15) - set(listed)
     if not held:
         print("eco_route: the router left %d markers between listed nets" % len(found))
         sys.exit(1)

@@ -231,7 +231,11 @@ set seed_args {}
 if {[info exists ::env(ECO_SEED)] && $::env(ECO_SEED) ne ""} {
     set seed_args [list -or_seed $::env(ECO_SEED)]
 }
-detailed_route -droute_end_iter $route_end_iter -output_drc $drc_report -verbose 1 {*}$seed_args
+# A round stops after 20 iterations. A marker that the router cannot clear
+# with the wires around it held then passes to the next round, which
+# releases the nets of the marker, where 64 iterations on the spare tie nets
+# kept the same 15 markers for over an hour.
+detailed_route -droute_end_iter 20 -output_drc $drc_report -verbose 1 {*}$seed_args
 
 set open {}
 foreach net $changed {
