@@ -322,3 +322,22 @@ were analysed and are recorded in runs/ir_grid.rst.
 Coordinates are from the lower left corner of the die. The drop across the
 SoC's own grid and bumps comes on top of the block's and is not part of its
 budget.
+
+6 Spare cells and later changes
+===============================
+
+From release 1.2 the block holds 52 groups of spare cells, on a staggered
+grid over the standard-cell area, so that every logic cell is within 20 um
+(Manhattan) of a group. Each group holds two NAND2, two NOR2 and two
+inverters, one each of AOI22, OAI22, AO22 and XOR2, one scan flip-flop of the
+chains' type and a TIELO cell that ties every spare input. The contents and
+the grid are given in doc/plan.rst, section 11.2, and the place of each group
+in the spare report of the release run (runs/release_1.2.rst).
+
+A change after release 1.2 is made in metal alone. It rewires spare inputs
+from the group's tie net to the logic and connects spare outputs, and it
+leaves the base layers of 1.2 unchanged. A spare flip-flop is clocked from a
+leaf net of the tree that no clock gate controls, and its hold is read at FF
+before the change is taken. The views of such a release change only in the
+netlist, the parasitics, the timing models and the GDS, so the abstract and
+the pins stay those of 1.2.

@@ -931,3 +931,73 @@ table whose start is the base and which lists the gates that the patch
 removes, and its own goals of no cell moved or resized. The figures of the
 handed-off run are in runs/eco_1.1.rst, and those of the rebuilt 1.1 in
 runs/release_1.2.rst.
+
+11 Release 1.2
+==============
+
+Release 1.2 changes no function. It makes the base repeatable, lays out the
+ECOs as patches on the frozen design (section 10.1) and adds spare cells to
+the routed 1.1 database, so that a later change can be made in metal alone.
+
+11.1 Repeatable flow
+--------------------
+
+Every OpenROAD run of the flow and of the ECO stages runs with address
+randomisation off (``setarch -R``) at the Makefile's thread count (10). With
+randomisation on, two runs of the clock tree stage from one placed database
+mirrored 10,275 and 10,276 cells and wrote different databases, while two
+runs with it off wrote the same database (runs/release_1.2.rst). The base's
+final DEF is recorded in eco/base.sha256, and that of 1.1 in
+eco/1.1/database.sha256. Each ECO checks the fingerprint of the database
+that it starts from and stops on a mismatch.
+
+The rebuilt base is a new layout of the frozen design. The GDS of releases
+1.0 and 1.1 as handed off came from runs with randomisation on, so it cannot
+be rebuilt, and runs/release_1.0.rst and runs/eco_1.1.rst keep its figures.
+
+11.2 Spare cells
+----------------
+
+Each spare group holds the cells listed below. The gates are the x1 LVT
+cells, the smallest sizes that the flow allows, and the flip-flop is the scan
+stage's type, so that a spare register can join a scan chain in metal.
+
+=========  ========================  =====  ===============================================
+member     master                    count  use
+=========  ========================  =====  ===============================================
+nand2      NAND2x1_ASAP7_75t_L       2      gates
+nor2       NOR2x1_ASAP7_75t_L        2      gates
+inv        INVx1_ASAP7_75t_L         2      gates, the select of a 2:1 multiplexer
+aoi22      AOI22x1_ASAP7_75t_L       1      gates
+oai22      OAI22x1_ASAP7_75t_L       1      gates
+ao22       AO22x1_ASAP7_75t_L        1      2:1 multiplexer with one inverter
+xor2       XOR2x1_ASAP7_75t_L        1      compare
+flop       SDFHx1_ASAP7_75t_L        1      register, with D, SI, SE and CLK tied low
+tielo      TIELOx1_ASAP7_75t_L       1      ties every input of the group
+=========  ========================  =====  ===============================================
+
+One group is enough for a register with its synchronous reset and clear, or
+a 2:1 select, and two groups for an 8-bit compare. The instances are named
+``spare_gNN_MEMBER`` and the tie net ``spare_gNN_tie``. Every spare is
+``dont_touch``, and every output is left open.
+
+The groups stand on a staggered grid over the free row area (the rows less
+the macros and their keep-outs). Grid points are 34 um apart along a grid
+row, grid rows are 17 um apart, and every other grid row is shifted by 17 um,
+so each point covers a Manhattan radius of 17 um. The 3 um left to the 20 um
+limit take in a cell's place within its group and the legalizer's move.
+Points that miss the free row area move to the nearest free place, and are
+kept only if they cover free row area that no other point covers. The grid
+(flow/spares.tcl) gives 52 groups and 624 cells, 75.1 um2 or 1.5% of the
+standard-cell area. Their fill is removed, the groups are legalized with
+every 1.1 cell locked, and the 52 tie nets are routed by the held-wire method
+of section 10.2 with every other net held. Fill is then placed again.
+
+A later change uses a spare gate by rewiring its inputs from the tie net and
+connecting its output, in metal only. A spare flip-flop is clocked only from
+a leaf net of the clock tree that no clock gate controls, because a gated
+leaf clocks only while an unrelated stage is valid, and the spare report
+(``make spare-report``) names the nearest such leaf of each group with its
+arrival at FF. Hold at FF is read before the change is taken. The flop then
+joins a scan chain in metal. The clock report, the scan checks and the cell
+mix leave a spare out of their counts only while its output is open.
