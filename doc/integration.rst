@@ -338,6 +338,5 @@ A change after release 1.2 is made in metal alone. It rewires spare inputs
 from the group's tie net to the logic and connects spare outputs, and it
 leaves the base layers of 1.2 unchanged. A spare flip-flop is clocked from a
 leaf net of the tree that no clock gate controls, and its hold is read at FF
-before the change is taken. The views of such a release change only in the
-netlist, the parasitics, the timing models and the GDS, so the abstract and
-the pins stay those of 1.2.
+before the change is taken. The pins, the pin order and the outline of such
+a release stay those of 1.2.
