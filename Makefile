@@ -173,7 +173,11 @@ ECO12_DIR   := $(ECO_ROOT)/1.2
 ECO12_SRC   := $(ECO12_DIR)/src
 ECO12_DB    := $(ECO12_DIR)/final/prase_ltm.odb
 
-eco12_inputs := flow/eco_spares.tcl flow/eco_place.tcl flow/eco_route.sh flow/eco_route.tcl \
+SPARE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+               asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+               asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef fakeram7_64x28.lef)
+
+eco12_inputs := flow/eco_spares.tcl flow/spares.tcl flow/spare_nets.py flow/eco_place.tcl flow/eco_route.sh flow/eco_route.tcl \
                 flow/eco_splice.py flow/eco_drc.tcl flow/eco_finish.tcl flow/gds.py \
                 eco/1.1/database.sha256 $(ECO11_DIR)/final/prase_ltm.def
 
@@ -189,6 +193,8 @@ $(ECO12_DB): $(ECO12_DIR)/inputs.sha256
 	    $(OPENROAD) flow/eco_spares.tcl 2>&1 | tee $(ECO12_DIR)/spares.log
 	ECO_DIR=$(ECO12_DIR)/patch $(call ECO_TIMED,$(ECO12_DIR),place) $(OPENROAD) flow/eco_place.tcl \
 	    2>&1 | tee $(ECO12_DIR)/place.log
+	$(call ECO_TIMED,$(ECO12_DIR),nets) flow/spare_nets.py $(ECO12_DIR)/patch/placed.def \
+	    $(ECO12_DIR)/patch/changed_nets.txt $(SPARE_LEFS) 2>&1 | tee $(ECO12_DIR)/nets.log
 	$(call ECO_TIMED,$(ECO12_DIR),route) flow/eco_route.sh $(ECO12_DIR)/patch $(ECO11_DIR)/final/prase_ltm.def \
 	    2>&1 | tee $(ECO12_DIR)/route.log
 	ECO_DIR=$(ECO12_DIR)/patch FINAL_DIR=$(ECO12_DIR)/final ECO_CELLS='spare_*' \
