@@ -296,8 +296,10 @@ repair_timing -hold -hold_margin $hold_margin_ps
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+# No mirroring pass: optimize_mirroring orders cells of equal gain by
+# address, and two builds with address randomisation off still mirrored
+# 10,275 and 10,276 cells in the clock tree stage.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -29,8 +29,8 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct 
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+# No mirroring pass, as in the clock tree stage
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

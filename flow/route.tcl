@@ -45,8 +45,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct
 repair_timing -hold -hold_margin $hold_margin_ps
+# No mirroring pass, as in the clock tree stage
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 global_connect
