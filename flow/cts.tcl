@@ -296,9 +296,9 @@ repair_timing -hold -hold_margin $hold_margin_ps
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-# No mirroring pass: optimize_mirroring orders cells of equal gain by
-# address, and two builds with address randomisation off still mirrored
-# 10,275 and 10,276 cells in the clock tree stage.
+# No mirroring pass. With address randomisation off, two builds whose logs
+# were the same up to optimize_mirroring still mirrored 10,276 and 10,275
+# cells here, so the step does not repeat.
 detailed_placement
 check_placement -verbose
 global_connect
