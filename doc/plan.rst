@@ -943,17 +943,21 @@ the routed 1.1 database, so that a later change can be made in metal alone.
 --------------------
 
 Every OpenROAD run of the flow and of the ECO stages runs with address
-randomisation off (``setarch -R``) at the Makefile's thread count (10). With
-randomisation on, two runs of the clock tree stage from one placed database
-mirrored 10,275 and 10,276 cells and wrote different databases, while two
-runs with it off wrote the same database (runs/release_1.2.rst). The base's
-final DEF is recorded in eco/base.sha256, and that of 1.1 in
-eco/1.1/database.sha256. Each ECO checks the fingerprint of the database
-that it starts from and stops on a mismatch.
+randomisation off (``setarch -R``) at the Makefile's thread count (10), and
+the flow has no mirroring pass (``optimize_mirroring``). With randomisation
+on, two runs of the clock tree stage from one placed database mirrored 10,275
+and 10,276 cells and wrote different databases. With it off, two complete
+builds under load still differed at that step alone (10,276 and 10,275 cells
+mirrored, logs the same up to it), so the step was taken out after placement,
+the clock tree and routing, at the cost of its small wire gain
+(runs/release_1.2.rst). The base's final DEF is recorded in eco/base.sha256,
+and that of 1.1 in eco/1.1/database.sha256. Each ECO checks the fingerprint
+of the database that it starts from and stops on a mismatch.
 
 The rebuilt base is a new layout of the frozen design. The GDS of releases
-1.0 and 1.1 as handed off came from runs with randomisation on, so it cannot
-be rebuilt, and runs/release_1.0.rst and runs/eco_1.1.rst keep its figures.
+1.0 and 1.1 as handed off came from runs with randomisation on and the
+mirroring pass, so it cannot be rebuilt, and runs/release_1.0.rst and
+runs/eco_1.1.rst keep its figures.
 
 11.2 Spare cells
 ----------------
@@ -991,7 +995,11 @@ kept only if they cover free row area that no other point covers. The grid
 (flow/spares.tcl) gives 52 groups and 624 cells, 75.1 um2 or 1.5% of the
 standard-cell area. Their fill is removed, the groups are legalized with
 every 1.1 cell locked, and the 52 tie nets are routed by the held-wire method
-of section 10.2 with every other net held. Fill is then placed again.
+of section 10.2. The scan flop's pins and obstructions fill every M2 track of
+its row over 1.2 um, and XOR2 has M2 pins too, so a spare that takes the place
+of fill lies under held M1 and M2 wires. The nets of those wires
+(flow/spare_nets.py) are routed again with the tie nets, and every other net
+is held. Fill is then placed again.
 
 A later change uses a spare gate by rewiring its inputs from the tie net and
 connecting its output, in metal only. A spare flip-flop is clocked only from
