@@ -2,6 +2,13 @@
 Run: release 1.1, functional ECO
 =====================================
 
+Note added with release 1.2: the GDS recorded here cannot be rebuilt. It
+came from a flow whose OpenROAD runs had address randomisation on and a
+mirroring pass (``optimize_mirroring``) after placement, the clock tree and
+routing, and rebuilds differed from it at that pass. The flow now runs with
+randomisation off and without the pass, and its base is a new layout of the
+same design (runs/release_1.2.rst).
+
 Release 1.1 adds per-bit clears of the error flags (doc/interface.rst,
 section 4) and is built as a functional ECO of the routed 1.0 block
 (doc/plan.rst, section 10). The RTL, the model, the cases and the benches

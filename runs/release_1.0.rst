@@ -2,6 +2,13 @@
 Run: release 1.0 of the block
 ==============================
 
+Note added with release 1.2: the GDS recorded here cannot be rebuilt. It
+came from a flow whose OpenROAD runs had address randomisation on and a
+mirroring pass (``optimize_mirroring``) after placement, the clock tree and
+routing, and rebuilds differed from it at that pass. The flow now runs with
+randomisation off and without the pass, and its base is a new layout of the
+same design (runs/release_1.2.rst).
+
 Release 1.0 is the routed block of the spread table pairs, the half-pitch M5
 straps and the checkerboard bump feed (runs/ir_grid.rst). It was built and
 signed off as follows:
