@@ -10,29 +10,21 @@ cycle. Ten SRAM macros hold the column history, six rows of RGB and the tables.
 
 ![routed layout](runs/images/signoff.png)
 
-Version 1.0 is signed off at commit ef1618e. The flow was built to GDS from a
-clean checkout, and `make signoff` at ef1618e, in a clean checkout of its own,
-found every stage up to date, ran the full `signoff run` and the own scripts,
-and wrote the hand-off views. That run and the release run
-(`signoff run --release`) both end in SIGNOFF PASS, with signoff/pending
-empty (runs/release_1.0.rst). The RTL of 1.0 is frozen at commit 90f27fc.
+Version 1.0 is signed off at commit ef1618e (runs/release_1.0.rst), with the
+RTL frozen at 90f27fc. Version 1.1 adds per-bit clears of the error flags
+(bits 4:1 of the command word each clear one `status_error` bit, and bit 0
+still clears all), built as a functional ECO of the routed 1.0 database and
+signed off at commit 2b6ea0f (runs/eco_1.1.rst). The GDS of 1.0 and 1.1 as
+handed off cannot be rebuilt: its flow ran OpenROAD with address
+randomisation on and a mirroring pass, and rebuilds differed from it at that
+pass.
 
-Version 1.1 adds per-bit clears of the error flags: bits 4:1 of the command
-word each clear one `status_error` bit, and bit 0 still clears all. It is
-built as a functional ECO of the routed 1.0 database (`make eco`): 21 cells
-added and 11 removed, every base cell in its place, the changed nets routed
-with the rest of the die held. `make signoff` at commit 2b6ea0f, with a copy
-of the released database as its base, gives SIGNOFF PASS with `frozen` passing
-and no limit changed, and so does the release run (`signoff run --release`) on
-the same database (runs/eco_1.1.rst). A clean rebuild of the base does not
-reproduce the release (one cell mirrored differently in the clock tree stage),
-so `make signoff` from an empty build folder stops at the base check, and that
-item stays open.
-
-The released databases were built at 10 threads, which is the default of the
-Makefile, and results differ at other thread counts. Even at 10 threads, two
-rebuilds made while other jobs loaded the machine differed from the release in
-the clock tree stage (runs/eco_1.1.rst), so a rebuild should run alone.
+Version 1.2 changes no function. It makes the flow repeatable, lays out the
+1.1 change as a patch on the frozen design (eco/1.1), and adds 52 groups of
+spare cells to the routed 1.1 database (eco/1.2), so that later changes can
+be made in metal alone. rtl/ and the tests are those of the frozen design,
+and `make` builds the base, then 1.1 and 1.2 in folders of their own. Release
+1.2 is not signed off yet (Status below).
 
 ## Targets
 
@@ -99,17 +91,28 @@ Closed:
   own reports, the full `signoff run` with `frozen` passing, and the base
   checksum that stops a patch of any other database (runs/eco_1.1.rst),
 - the SS clock skew traced to tree depth (doc/plan.rst, section 8.4), and the
-  planned size stated as the synthesized count (doc/plan.rst, section 9).
+  planned size stated as the synthesized count (doc/plan.rst, section 9),
+- release 1.2 in part: every OpenROAD run with address randomisation off,
+  the mirroring pass taken out after two such builds still differed there,
+  the 1.1 change as the patch eco/1.1/change.patch applied to a copy with its
+  own sign-off configuration (CI runs the frozen design's bench and the 1.1
+  copy's benches, mutants and coverage), the fingerprint check of each level,
+  the spare stage, spare report and spare-aware own checks, and design review
+  rows S1 to S5 (runs/release_1.2.rst).
 
 Open:
-- no clean rebuild of the 1.0 base reproduced the release: two rebuilds
-  mirrored one cell fewer in the clock tree stage, while one rebuild with the
-  machine lightly loaded matched through that stage (runs/eco_1.1.rst). So
-  `make signoff` from an empty build folder stops at the base check, and 1.1
-  was signed off with a copy of the released database as its base,
+- release 1.2 is not signed off. The base of the flow without the mirroring
+  pass, its fingerprint, 1.1 and 1.2 on it, and `make signoff` from a clean
+  checkout at one commit are still to be run. Until eco/base.sha256 holds the
+  new base's checksum, `make signoff` stops at the base check,
+- the held-wire route of the spare tie nets did not converge in one round on
+  the trial base: the scan flop's pins fill every M2 track of its row, so
+  held nets that cross a spare are now routed again with the tie nets
+  (flow/spare_nets.py), which still left router markers for a second round,
 - DRC has run on sampled windows only: the default draw of 57 windows on the
   1.1 GDS, and for 1.0 nine draws that reached 155 of the die's 285 windows,
-  most of the rest under the north macro row (runs/drc_coverage.rst),
+  most of the rest under the north macro row (runs/drc_coverage.rst). The
+  seed list of `make drc-coverage` over the spare windows has not run yet,
 - the worst setup slack fell from +96.4 to +64.7 ps with the new floorplan,
   and the all-register clock skew at SS rose from 59.5 to 101.9 ps. The late
   registers sit one to three buffer levels deeper than the rest (doc/plan.rst,
@@ -124,13 +127,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run (`.ci/run`): model and cases, unit benches, four-state check, sign-off function checks, flow through placement, floorplan and scan check, scan flush, early sign-off |
-| `make bench` | `signoff run --only lock,design,bench` |
-| `make function` | bench, mutants and coverage through `signoff` |
+| `make ci` | the CI run (`.ci/run`): model and cases, unit benches, four-state check, bench of the frozen design, function checks of the 1.1 copy, flow through placement, floorplan and scan check, scan flush, early sign-off |
+| `make bench` | `signoff run --only lock,design,bench` of the frozen design |
+| `make function` | bench, mutants and coverage of the frozen design through `signoff` |
+| `make eco-function-1.1` | the model check, unit benches, bench, mutants and coverage of the 1.1 copy |
 | `make flow` | synthesis, scan, floorplan, power grid and placement |
-| `make base` | the 1.0 base, rebuilt in build/base/src by a make of its own at 10 threads |
-| `make eco` | the base checked against the release checksum, then the 1.1 ECO: compare, patch, place, verify, held-wire route, fill and final views in build/eco |
-| `make signoff` | the base and the ECO, the full `signoff run` of the ECO database, the hand-off views and the own scripts |
+| `make final` | the base, the frozen design to GDS in build/flow |
+| `make base-check` | the base's final DEF against eco/base.sha256 |
+| `make eco-1.1` | the 1.1 copy in build/eco/1.1/src, then compare, patch, place, verify, held-wire route and finish in build/eco/1.1 |
+| `make eco-1.2` | the 1.1 fingerprint check, then spare groups, legal places, held-wire route of the tie nets and finish in build/eco/1.2 |
+| `make signoff` | the base, 1.1 and 1.2 each signed off from its own folder, the own scripts on the base and on 1.2, the views of 1.2, the spare report and the DRC draws over the spare windows |
+| `make spare-report` | groups, distances, clock leaves and ties of the spare cells |
+| `make drc-coverage` | DRC draws of the 1.2 GDS from the Makefile's seed list until every spare window has been drawn |
 | `make views` | LEF, Liberty per corner, SDC per mode, netlist, SPEF and GDS of the final database |
 | `make integration-tables` | the generated tables of doc/integration.rst from the views and the sign-off run |
 | `make formal` | bounded equivalence proofs of the surviving mutants (about 30 minutes, outside CI) |
@@ -142,11 +150,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | testbench, unit benches, macro models for own simulations |
 | model/ | reference model and case generator |
-| tests/cases/ | generated test cases, and the single-register variant patch of runs/g_copies.rst |
+| tests/cases/ | generated test cases, the single-register variant patch of runs/g_copies.rst, and the bad spare database of the spare report |
 | tests/formal/ | mutant proofs |
 | constraints/ | SDC by mode (`func`, `shift`) |
-| flow/ | Tcl flow, one script per stage; the ECO steps of release 1.1 (eco_*), the base checksum check and the RTL difference of 1.1 (flow/base/) |
-| scripts/ | own checks: floorplan and scan targets, scan flush, four-state check, clock, clock wire layers, clock branches, stage slack and cell mix reports; bump feed, DRC window union, integration table and ECO picture generators |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| flow/ | Tcl flow, one script per stage; the ECO steps (eco_*), the spare stage (eco_spares.tcl, spares.tcl, spare_nets.py) and the fingerprint check |
+| eco/ | the fingerprint of the base, and for each ECO its patch, sign-off configuration and fingerprint |
+| scripts/ | own checks: floorplan and scan targets, scan flush, four-state check, clock, clock wire layers, clock branches, stage slack, cell mix and spare reports; bump feed, DRC window union, spare boxes, integration table and ECO picture generators |
+| signoff/ | sign-off configuration of the block and its shared part (modes, macros, scan, bumps), locked limits, pending items |
 | doc/ | specification, interface, review table, verification, integration notes |
 | runs/ | run table and run records |
