@@ -177,7 +177,7 @@ SPARE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
                asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef fakeram7_64x28.lef)
 
-eco12_inputs := flow/eco_spares.tcl flow/spares.tcl flow/spare_nets.py flow/eco_place.tcl flow/eco_route.sh flow/eco_route.tcl \
+eco12_inputs := flow/eco_spares.tcl flow/spares.tcl flow/spare_nets.py flow/spare_mark.tcl flow/eco_place.tcl flow/eco_route.sh flow/eco_route.tcl \
                 flow/eco_splice.py flow/eco_drc.tcl flow/eco_finish.tcl flow/gds.py \
                 eco/1.1/database.sha256 $(ECO11_DIR)/final/prase_ltm.def
 
@@ -199,6 +199,7 @@ $(ECO12_DB): $(ECO12_DIR)/inputs.sha256
 	    2>&1 | tee $(ECO12_DIR)/route.log
 	ECO_DIR=$(ECO12_DIR)/patch FINAL_DIR=$(ECO12_DIR)/final ECO_CELLS='spare_*' \
 	    $(call ECO_TIMED,$(ECO12_DIR),finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO12_DIR)/finish.log
+	FINAL_DIR=$(ECO12_DIR)/final $(OPENROAD) flow/spare_mark.tcl 2>&1 | tee $(ECO12_DIR)/mark.log
 	$(call ECO_TIMED,$(ECO12_DIR),gds) klayout -zz -r flow/gds.py -rd def_file=$(ECO12_DIR)/final/prase_ltm.def \
 	    -rd gds_file=$(ECO12_DIR)/final/prase_ltm.gds 2>&1 | tee $(ECO12_DIR)/gds.log
 

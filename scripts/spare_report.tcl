@@ -9,8 +9,8 @@
 # type the farthest logic cell, and for each group the nearest clock leaf net
 # that no clock gate controls, with its arrival at FF from the given
 # extraction. It checks that every spare input is on its group's tie net,
-# driven by the group's TIELO, that every spare output is open, and that each
-# group is complete. The report is written in full, then every fault is named
+# driven by the group's TIELO and routed, that every spare output is open,
+# and that each group is complete. The report is written in full, then every fault is named
 # and the run fails. Group contents, grid and metric are in flow/spares.tcl.
 
 source flow/settings.tcl
@@ -341,6 +341,9 @@ dict for {group members} $groups {
         }
         if {[llength [$net getBTerms]]} {
             fault "tie net $tie_name reaches a port"
+        }
+        if {[$net getWire] eq "NULL"} {
+            fault "tie net $tie_name has no wire"
         }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
