@@ -29,4 +29,6 @@ g_copies, three copies     placement       +43.1    0       n/a      n/a       n
 g_copies, one register     placement       -12.6    -602.4  n/a      n/a       n/a    4,482.8 um2     d699cef+1
 table pairs (ir_grid)      placement       +76.7    0       n/a      n/a       n/a    n/a             037b75b
 release_1.0                final, GDS      +64.7    0       +4.3     0         0      4,915.6 um2     ef1618e
+release_1.2 trial base     final, GDS      +64.3    0       +4.1     0         0      4,915.6 um2     2473e75
+release_1.2 trial 1.1      final, GDS      +64.3    0       +4.1     0         0      4,916.6 um2     567e1c3
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========

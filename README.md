@@ -101,14 +101,23 @@ Closed:
   rows S1 to S5 (runs/release_1.2.rst).
 
 Open:
-- release 1.2 is not signed off. The base of the flow without the mirroring
-  pass, its fingerprint, 1.1 and 1.2 on it, and `make signoff` from a clean
-  checkout at one commit are still to be run. Until eco/base.sha256 holds the
-  new base's checksum, `make signoff` stops at the base check,
-- the held-wire route of the spare tie nets did not converge in one round on
-  the trial base: the scan flop's pins fill every M2 track of its row, so
-  held nets that cross a spare are now routed again with the tie nets
-  (flow/spare_nets.py), which still left router markers for a second round,
+- release 1.2 is not signed off. Two complete builds with address
+  randomisation off still differed, at the mirroring step of the clock tree
+  stage, so that step was taken out of the flow. The flow without it has not
+  yet completed twice, so its repeatability is not shown. eco/base.sha256 and
+  eco/1.1/database.sha256 hold the checksums of a build with the mirroring
+  step (runs/release_1.2.rst, section 2), so `make signoff` stops at the base
+  check until they are renewed. The base, 1.1 and 1.2 of the new flow, their
+  sign-off runs from a clean checkout, the DRC draws over the spare windows,
+  and `--record` and `--release` of 1.2 are still to be run,
+- the held-wire route of the spare tie nets has not closed on the trial base.
+  The scan flop's pins fill every M2 track of its row, so the held nets that
+  cross a spare are routed again with the tie nets (flow/spare_nets.py), and
+  round 1 still kept 5 router markers. The route box and the router's check
+  cover the whole die (26 GB),
+- without the mirroring step the base's final stage found hold at -3.0 ps
+  after routing, added a buffer and routed the die again, which adds about
+  an hour to a build,
 - DRC has run on sampled windows only: the default draw of 57 windows on the
   1.1 GDS, and for 1.0 nine draws that reached 155 of the die's 285 windows,
   most of the rest under the north macro row (runs/drc_coverage.rst). The
