@@ -172,10 +172,11 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        change is the forward patch eco/1.1/change.patch, applied by make to a
        copy in build/eco/1.1/src, and 1.1 has its own sign-off configuration
        (eco/1.1/prase_ltm.toml) and output folder.
-     - runs/release_1.2.rst: ``make signoff`` from a clean checkout signs off
-       the base, 1.1 and 1.2 each from its own folder, and CI runs the bench
-       of the frozen design and the benches, mutants and coverage of the 1.1
-       copy (``make eco-function-1.1``)
+     - CI runs the bench of the frozen design and the benches, mutants and
+       coverage of the 1.1 copy (``make eco-function-1.1``); in
+       runs/release_1.2.rst the base and 1.1 of a trial build were signed off
+       each from its own folder, and ``make signoff`` of all three levels from
+       a clean checkout is still to be run (open)
    * - E5
      - Nothing checks that the rebuilt base is the released database.
      - serious
@@ -184,7 +185,8 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        eco/1.1/database.sha256), and a mismatch stops the ECO. Since release
        1.2 the base fingerprint is that of the repeatable rebuild.
      - runs/release_1.2.rst: flow/check_fingerprint.sh seen to fail on a
-       changed DEF, and the fingerprint matched by a second clean build
+       changed DEF; the fingerprint of the flow without the mirroring step is
+       still to be matched by a second clean build (open)
    * - S1
      - The spare flip-flops fail ``frozen`` clock_tree, which counts each
        added register, if ``except`` names only the fill that the spares
@@ -192,7 +194,7 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - serious
      - The 1.2 configuration lists the spare flip-flops under one pattern
        (``spare_*_flop``) with its reason, and no fill names.
-     - runs/release_1.2.rst: the 1.2 sign-off with ``frozen`` passing
+     - the 1.2 sign-off with ``frozen`` passing, not yet run (open)
    * - S2
      - An archive of the released DEF and netlist lacks the synthesized
        netlist and the earlier stages that the ECO and the own checks read,
@@ -200,8 +202,9 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - serious
      - No archive is kept. The base is rebuilt by a repeatable flow, and the
        fingerprint is checked on the rebuilt database that the ECO reads.
-     - runs/release_1.2.rst: two clean builds with equal final checksums, and
-       the fingerprint check seen to fail on a changed DEF
+     - runs/release_1.2.rst: the fingerprint check seen to fail on a changed
+       DEF; two clean builds with equal final checksums are still to be run
+       (open)
    * - S3
      - Committed release databases are out of scope, so the base must be
        rebuilt, and no rebuild repeated release 1.0.
@@ -211,7 +214,9 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        rebuilt base is signed off again, and its fingerprint replaces that of
        1.0. The GDS of 1.0 and 1.1 as handed off cannot be rebuilt.
      - runs/release_1.2.rst: the clock tree stage run four times from one
-       placed database, and two complete builds, one under load
+       placed database, and two complete builds under load that still
+       differed at the mirroring step, which was then taken out; the builds
+       without it are still to be compared (open)
    * - S4
      - Each DRC draw covers 57 of 285 windows and favours windows with many
        signal wires, so the windows of the change may never be drawn.
@@ -219,7 +224,7 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - A fixed seed list in the Makefile (``make drc-coverage``) is drawn
        until every window that holds a spare group or a tie net has been
        drawn once. A window never drawn is listed as open.
-     - runs/drc_coverage.rst, section 2
+     - ``make drc-coverage`` on the 1.2 GDS, not yet run (open)
    * - S5
      - The nearest clock leaf of a spare group is often gated, and leaves near
        the macro branch run early at FF, so a spare flip-flop hung there can
