@@ -72,12 +72,25 @@ release build and the first build of section 1.2 both left that stage at
 -0.0 ps, and six swaps took them to +2.3 ps with no buffer and no new
 route.
 
-At 20:20 the first build's final stage was still routing the die (0th pass,
-553 markers at 60%), and the second build was in its routing stage. Neither
-had reached its final DEF, so the repeatability of the flow without the
-mirroring step is not yet shown, eco/base.sha256 and eco/1.1/database.sha256
-still hold the checksums of section 2, and ``make signoff`` stops at the base
-check until they are renewed.
+At 21:00 the stage databases of the two builds were compared. Every one
+through the clock tree stage was the same byte for byte, and the second
+build's routing log, 476 lines so far without times and memory, was the same
+as the first one's (6,218 markers after the first detailed pass in both)::
+
+    synth         433b15b5f243  433b15b5f243
+    scan          1a80f619fe53  1a80f619fe53
+    floorplan     5f2294a08e8c  5f2294a08e8c
+    pdn           be9e5718999f  be9e5718999f
+    global_place  892ec018a82f  892ec018a82f
+    stitch        dcf06692ba54  dcf06692ba54
+    place         971c3aaf8ed4  971c3aaf8ed4
+    cts           fa5da99f5802  fa5da99f5802
+
+The first build's final stage was then still routing the die, and the second
+build was in its routing stage. Neither had reached its final DEF, so the
+final checksums are not yet compared, eco/base.sha256 and
+eco/1.1/database.sha256 still hold the checksums of section 2, and ``make
+signoff`` stops at the base check until they are renewed.
 
 2 Trial of the ECO layout on the first build
 ============================================

@@ -103,8 +103,9 @@ Closed:
 Open:
 - release 1.2 is not signed off. Two complete builds with address
   randomisation off still differed, at the mirroring step of the clock tree
-  stage, so that step was taken out of the flow. The flow without it has not
-  yet completed twice, so its repeatability is not shown. eco/base.sha256 and
+  stage, so that step was taken out of the flow. Two builds without it, both
+  under load, had the same database after every stage through the clock
+  tree, but neither has reached its final DEF yet. eco/base.sha256 and
   eco/1.1/database.sha256 hold the checksums of a build with the mirroring
   step (runs/release_1.2.rst, section 2), so `make signoff` stops at the base
   check until they are renewed. The base, 1.1 and 1.2 of the new flow, their
