@@ -86,11 +86,23 @@ as the first one's (6,218 markers after the first detailed pass in both)::
     place         971c3aaf8ed4  971c3aaf8ed4
     cts           fa5da99f5802  fa5da99f5802
 
-The first build's final stage was then still routing the die, and the second
-build was in its routing stage. Neither had reached its final DEF, so the
-final checksums are not yet compared, eco/base.sha256 and
-eco/1.1/database.sha256 still hold the checksums of section 2, and ``make
-signoff`` stops at the base check until they are renewed.
+The first build's final stage then stopped in its route of the die, 2 h 5 min
+after routing had ended, with the failure that the release 1.1 review
+recorded for a plain incremental route on this block (row E1)::
+
+    [ERROR DRT-1231] Pin frame_height\[12\]/SI does not have access point
+    Error: eco.tcl, 170 DRT-1231
+
+So the flow without the mirroring step does not reach its final DEF yet. The
+released base and the first build of section 1.2 left routing at -0.0 ps of
+hold and closed it by swaps alone, while this layout left it at -3.0 ps and
+needed a buffer. The second build was still in its routing stage and would
+meet the same stage. eco/base.sha256 and eco/1.1/database.sha256 still hold
+the checksums of section 2, so ``make signoff`` stops at the base check.
+The fix belongs to the final stage: route its repair by the held-wire method
+of the ECO stages, or release the nets of a pin without access as the
+closing notes of the sign-off help describe, or leave more hold margin in the
+routing stage so that swaps suffice.
 
 2 Trial of the ECO layout on the first build
 ============================================
@@ -195,9 +207,10 @@ was run once on a trial database (624 spare cells marked).
 5 Not run
 =========
 
-- The flow without the mirroring step has not completed twice, so its
-  repeatability, the new fingerprints and ``make signoff`` from a clean
-  checkout (base, 1.1 and 1.2 each signed off) are still to be run.
+- The flow without the mirroring step stops in its final stage on DRT-1231
+  (section 1.3), so its final DEF, the new fingerprints and ``make signoff``
+  from a clean checkout (base, 1.1 and 1.2 each signed off) are still to be
+  run.
 - The 1.2 held-wire route has not closed. With the crossing nets released
   (flow/spare_nets.py) round 1 kept 5 router markers on the trial base.
   eco_route.tcl takes one box around every changed net, which with spares

@@ -105,7 +105,9 @@ Open:
   randomisation off still differed, at the mirroring step of the clock tree
   stage, so that step was taken out of the flow. Two builds without it, both
   under load, had the same database after every stage through the clock
-  tree, but neither has reached its final DEF yet. eco/base.sha256 and
+  tree. The new layout then left routing at -3.0 ps of hold, and the final
+  stage's buffer and route of the die stopped on DRT-1231 (a pin without
+  access), so the flow does not reach its final DEF. eco/base.sha256 and
   eco/1.1/database.sha256 hold the checksums of a build with the mirroring
   step (runs/release_1.2.rst, section 2), so `make signoff` stops at the base
   check until they are renewed. The base, 1.1 and 1.2 of the new flow, their
@@ -116,9 +118,6 @@ Open:
   cross a spare are routed again with the tie nets (flow/spare_nets.py), and
   round 1 still kept 5 router markers. The route box and the router's check
   cover the whole die (26 GB),
-- without the mirroring step the base's final stage found hold at -3.0 ps
-  after routing, added a buffer and routed the die again, which adds about
-  an hour to a build,
 - DRC has run on sampled windows only: the default draw of 57 windows on the
   1.1 GDS, and for 1.0 nine draws that reached 155 of the die's 285 windows,
   most of the rest under the north macro row (runs/drc_coverage.rst). The
