@@ -86,8 +86,8 @@ as the first one's (6,218 markers after the first detailed pass in both)::
     place         971c3aaf8ed4  971c3aaf8ed4
     cts           fa5da99f5802  fa5da99f5802
 
-The first build's final stage then stopped in its route of the die, 2 h 5 min
-after routing had ended, with the failure that the release 1.1 review
+The first build's final stage then stopped in its route of the die, about
+1 h 30 min after it began, with the failure that the release 1.1 review
 recorded for a plain incremental route on this block (row E1)::
 
     [ERROR DRT-1231] Pin frame_height\[12\]/SI does not have access point
@@ -100,8 +100,8 @@ needed a buffer. The second build was still in its routing stage and would
 meet the same stage. eco/base.sha256 and eco/1.1/database.sha256 still hold
 the checksums of section 2, so ``make signoff`` stops at the base check.
 The fix belongs to the final stage: route its repair by the held-wire method
-of the ECO stages, or release the nets of a pin without access as the
-closing notes of the sign-off help describe, or leave more hold margin in the
+of the ECO stages, or destroy the wires of the nets at a pin without
+access and route again (``signoff help closing``), or leave more hold margin in the
 routing stage so that swaps suffice.
 
 2 Trial of the ECO layout on the first build
