@@ -46,7 +46,8 @@ stitch_inputs       := flow/stitch.tcl $(call db,global_place)
 place_inputs        := flow/place.tcl flow/modes.tcl constraints/prase_ltm_shift.sdc $(call db,stitch)
 cts_inputs          := flow/cts.tcl $(call db,place)
 route_inputs        := flow/route.tcl $(call db,cts)
-final_inputs        := flow/eco.tcl flow/gds.py $(call db,route)
+final_inputs        := flow/eco.tcl flow/eco_route.sh flow/eco_route.tcl flow/eco_splice.py \
+                       flow/eco_drc.tcl flow/eco_finish.tcl flow/gds.py $(call db,route)
 
 # A stage runs again only when the content of one of its inputs changes: the
 # stamp file is rewritten on a new hash alone, never on a new date.
@@ -77,8 +78,16 @@ $(call db,place): $(FLOW_DIR)/place/inputs.sha256
 	done
 
 $(call db,final): $(FLOW_DIR)/final/inputs.sha256
-	rm -f $(FLOW_DIR)/final/runtime.txt $(FLOW_DIR)/final/prase_ltm.gds
+	rm -rf $(FLOW_DIR)/final/runtime.txt $(FLOW_DIR)/final/prase_ltm.gds $(FLOW_DIR)/final/repair
 	$(call TIMED,final,final) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/final/eco.log
+	# A repair that swaps alone could not make is routed with every other
+	# wire held, then filled and written by the finish of the ECO stages
+	if [[ -e $(FLOW_DIR)/final/repair/changed_nets.txt ]]; then \
+	    $(call TIMED,repair_route,final) flow/eco_route.sh $(FLOW_DIR)/final/repair $(FLOW_DIR)/route/prase_ltm.def \
+	        2>&1 | tee $(FLOW_DIR)/final/repair_route.log; \
+	    ECO_DIR=$(FLOW_DIR)/final/repair FINAL_DIR=$(FLOW_DIR)/final ECO_CELLS="$$(cat $(FLOW_DIR)/final/repair/cells.txt)" \
+	        $(call TIMED,repair_finish,final) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(FLOW_DIR)/final/repair_finish.log; \
+	fi
 	$(call TIMED,gds,final) klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final/prase_ltm.def \
 	    -rd gds_file=$(FLOW_DIR)/final/prase_ltm.gds 2>&1 | tee $(FLOW_DIR)/final/gds.log
 
@@ -472,11 +481,13 @@ signoff-1.2: $(ECO12_DB) eco-src-1.2
 	cd $(ECO12_SRC) && signoff run eco/1.2/prase_ltm.toml -j $(THREADS) --out ../signoff
 
 # From a clean checkout the base is rebuilt to GDS and matched against its
-# fingerprint, then 1.1 and 1.2 are applied in turn. The base's sign-off runs
-# beside the ECOs. Every check then runs, even after another has failed, and
-# the target fails if any did.
+# fingerprint, while the 1.1 copy is synthesized beside it; then 1.1 and 1.2
+# are applied in turn, and the base's sign-off runs beside the ECOs. Every
+# check then runs, even after another has failed, and the target fails if any
+# did.
 signoff:
 	status=0; \
+	$(MAKE) -k -j 2 base-check eco-synth-1.1 || status=1; \
 	$(MAKE) -k -j 3 signoff-base signoff-1.2 signoff-1.1 || status=1; \
 	for target in own-base views own-1.2 drc-coverage xcheck; do \
 	    $(MAKE) $$target || status=1; \

@@ -107,12 +107,36 @@ puts [format "eco: %d cells swapped to RVT (%s), worst hold now %.1f ps" [llengt
     [join $swapped {, }] [expr {$hold_before * 1e12}]]
 
 # ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+
+# OpenRCX names an internal node of a net that carries a bus port's name as
+# PORT[N]:K, which the SPEF reader takes for a pin and drops (STA-1652), so the
+# coupling of those nets is lost. Each such output net is renamed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+    if {[string first "\[" [$net getName]] < 0} continue
+    $net rename [string map {\[ _ \] ""} [$net getName]]_port
+    incr renamed
+}
+puts "eco: $renamed output port nets renamed"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # What swaps leave is repaired with buffers. Cells that stay as they are are
-# locked through legalization, so that only new and resized cells move, and
-# every net whose pins changed or moved is routed again.
+# locked through legalization, so that only new and resized cells move. The
+# nets whose pins changed or moved are not routed here: a detailed route of
+# the die from this database reworks wires that were clean (875 M1 and M2
+# spacing markers after its first pass for one hold buffer and two nets) and
+# then stopped on a pin of an untouched net without an access point
+# (DRT-1231). They go to the held-wire route of the ECO stages instead
+# (flow/eco_route.sh, then flow/eco_finish.tcl), with every other wire held.
+set repair_dir $report_dir/repair
+file delete -force $repair_dir
 set changed_nets {}
 if {$setup_before < 0 || $hold_before < 0} {
     set pins_before   [net_pins]
@@ -139,9 +163,13 @@ if {$setup_before < 0 || $hold_before < 0} {
 
     set pins_after   [net_pins]
     set places_after [cell_places]
+    set added {}
     set moved {}
     dict for {name place} $places_after {
-        if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        if {![dict exists $places_before $name]} {
+            lappend added $name
+            lappend moved $name
+        } elseif {[dict get $places_before $name] ne $place} {
             lappend moved $name
         }
     }
@@ -154,38 +182,31 @@ if {$setup_before < 0 || $hold_before < 0} {
         }
         if {$touched} { lappend changed_nets $name }
     }
+    if {[llength $changed_nets] == 0} {
+        error "eco: the repair changed no net, yet timing was missed"
+    }
     foreach name $changed_nets {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "eco: [llength $moved] cells added, resized or moved, [llength $changed_nets] nets to route again"
+    puts "eco: [llength $added] cells added, [llength $moved] added, resized or moved, [llength $changed_nets] nets to route again"
 
-    global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-    detailed_route -droute_end_iter $route_end_iter -output_drc $report_dir/drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-} else {
-    puts "eco: no violation left, so no buffer is added and no net is routed again"
+    # The repaired cells, by name, for the timing report of the finish; a
+    # resize alone names the resized cells
+    set report_cells [expr {[llength $added] ? $added : $moved}]
+    file mkdir $repair_dir
+    write_def $repair_dir/placed.def
+    set handle [open $repair_dir/changed_nets.txt w]
+    foreach name $changed_nets { puts $handle $name }
+    close $handle
+    set handle [open $repair_dir/cells.txt w]
+    foreach name $report_cells { puts $handle $name }
+    close $handle
+    puts "eco: placed.def, changed_nets.txt and cells.txt written to $repair_dir for the held-wire route"
+    exit 0
 }
+puts "eco: no violation left, so no buffer is added and no net is routed again"
 check_supplies
-
-# ----------------------------------------------------------------------------
-# Port nets
-# ----------------------------------------------------------------------------
-
-# OpenRCX names an internal node of a net that carries a bus port's name as
-# PORT[N]:K, which the SPEF reader takes for a pin and drops (STA-1652), so the
-# coupling of those nets is lost. Each such output net is renamed.
-set renamed 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
-    if {[string first "\[" [$net getName]] < 0} continue
-    $net rename [string map {\[ _ \] ""} [$net getName]]_port
-    incr renamed
-}
-puts "eco: $renamed output port nets renamed"
 
 # ----------------------------------------------------------------------------
 # Final views
