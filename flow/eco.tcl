@@ -182,6 +182,18 @@ if {$setup_before < 0 || $hold_before < 0} {
         }
         if {$touched} { lappend changed_nets $name }
     }
+    # The repair's undo of a tried move drops the wire of a net it touched,
+    # though its pins stay (scan_in[0] in one build), so every net with pins
+    # and no wire is routed again too
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL" || [$net getName] in $changed_nets} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend changed_nets [$net getName]
+        incr unwired
+    }
+    puts "eco: $unwired nets whose pins did not change lost their wire in the repair"
     if {[llength $changed_nets] == 0} {
         error "eco: the repair changed no net, yet timing was missed"
     }
