@@ -186,7 +186,7 @@ SPARE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
                asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef fakeram7_64x28.lef)
 
-eco12_inputs := flow/eco_spares.tcl flow/spares.tcl flow/spare_nets.py flow/spare_mark.tcl flow/eco_place.tcl flow/eco_route.sh flow/eco_route.tcl \
+eco12_inputs := flow/eco_spares.tcl flow/spares.tcl flow/spare_sites.py flow/spare_geometry.py flow/spare_nets.py flow/spare_mark.tcl flow/eco_place.tcl flow/eco_route.sh flow/eco_route.tcl \
                 flow/eco_splice.py flow/eco_drc.tcl flow/eco_finish.tcl flow/gds.py \
                 eco/1.1/database.sha256 $(ECO11_DIR)/final/prase_ltm.def
 

@@ -97,62 +97,60 @@ foreach segment $segments {
 set site   [[[lindex [$block getRows] 0] getSite] getWidth]
 set site_x [$core xMin]
 
-# A line may slide along its row by this much to keep clear of a segment end,
-# and the group's lines stay within this many rows of the point
-set slide [expr {2 * $dbu}]
-set reach 8
-
-proc line_width {line} {
-    global spare_members
-    set width 0
-    foreach member $line {
-        incr width [[[ord::get_db] findMaster [dict get $spare_members $member]] getWidth]
-    }
-    return $width
+# Each line goes where the fewest held nets cross its M1 and M2 shapes, and
+# then nearest its point, within a Manhattan shift of spare_shift_um of every
+# cell centre (flow/spare_sites.py), since a wire across a spare must be
+# routed again and the scan flop fills every M2 track of its row over 1.2 um.
+set requests $eco_dir/spare_requests.txt
+set sites    $eco_dir/spare_sites.txt
+set base_def $eco_dir/spare_base.def
+write_def $base_def
+set handle [open $requests w]
+puts $handle "origin $site_x"
+puts $handle "site $site"
+puts $handle "budget [expr {round($spare_shift_um * $dbu)}]"
+puts $handle "fill $fill_cells"
+foreach segment $segments {
+    puts $handle "segment $segment [expr {[dict get $orients [lindex $segment 1]] eq "MX" ? "FS" : "N"}]"
 }
+set group 0
+foreach point $points {
+    lassign $point x y
+    set number 0
+    foreach line $spare_lines {
+        puts $handle "line $group $number $x $y [lmap member $line { dict get $spare_members $member }]"
+        incr number
+    }
+    incr group
+}
+close $handle
+exec python3 [file join [file dirname [info script]] spare_sites.py] $requests $sites $base_def \
+    $tech_lef {*}$cell_lefs {*}$macro_lefs >@ stdout 2>@ stderr
+set places [dict create]
+set handle [open $sites]
+foreach entry [split [string trim [read $handle]] "\n"] {
+    lassign $entry tag line_group line_number row_y left orient crossings shift
+    if {$tag ne "line"} { error "eco_spares: unreadable line of $sites: $entry" }
+    dict set places $line_group,$line_number [list $left $row_y $orient $crossings]
+}
+close $handle
+file delete $base_def
 
 set cells_added {}
 set tie_nets    {}
 set group_notes {}
+set crossed     0
 set group 0
 foreach point $points {
     lassign $point x y grid_x grid_y
 
-    # Rows nearest the point first, the point's own row at the head
-    set by_distance {}
-    dict for {row_y row_segments} $free_rows {
-        set row_top [lindex $row_segments 0 3]
-        set distance [expr {$y >= $row_y && $y < $row_top ? 0 : min(abs($row_y - $y), abs($row_top - $y))}]
-        lappend by_distance [list $distance $row_y]
-    }
-    set by_distance [lrange [lsort -integer -index 0 $by_distance] 0 [expr {2 * $reach}]]
-
-    set used_rows {}
+    set number 0
     foreach line $spare_lines {
-        set width [line_width $line]
-        set place {}
-        foreach entry $by_distance {
-            set row_y [lindex $entry 1]
-            if {$row_y in $used_rows} continue
-            foreach segment [dict get $free_rows $row_y] {
-                lassign $segment x0 y0 x1 y1
-                if {$x1 - $x0 < $width + 2 * $site} continue
-                set left [expr {min(max($x - $width / 2, $x0 + $site), $x1 - $site - $width)}]
-                if {abs($left + $width / 2 - $x) > $slide} continue
-                set left [expr {$site_x + (($left - $site_x + $site / 2) / $site) * $site}]
-                if {$left < $x0} { incr left $site }
-                if {$left + $width > $x1} { incr left -$site }
-                set place [list $left $row_y]
-                break
-            }
-            if {$place ne ""} break
+        if {![dict exists $places $group,$number]} {
+            error "eco_spares: spare_sites.py gave no place for line $number of group $group"
         }
-        if {$place eq ""} {
-            error "eco_spares: no free row within $reach rows of ([um $x], [um $y]) holds the line $line"
-        }
-        lappend used_rows [lindex $place 1]
-
-        lassign $place left row_y
+        lassign [dict get $places $group,$number] left row_y orient crossings
+        incr crossed $crossings
         foreach member $line {
             set name   [spare_name $group $member]
             set master [[ord::get_db] findMaster [dict get $spare_members $member]]
@@ -160,12 +158,13 @@ foreach point $points {
             if {$inst eq "NULL"} {
                 error "eco_spares: cannot create $name"
             }
-            $inst setOrient [dict get $orients $row_y]
+            $inst setOrient [expr {$orient eq "FS" ? "MX" : "R0"}]
             $inst setLocation $left $row_y
             $inst setPlacementStatus PLACED
             lappend cells_added [list $name [$master getName]]
             incr left [$master getWidth]
         }
+        incr number
     }
 
     # One tie net a group: the TIELO output and every input of the group

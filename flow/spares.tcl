@@ -67,6 +67,11 @@ set spare_radius_um 17.0
 set spare_pitch_um  34.0
 set spare_step_um   17.0
 
+# Largest Manhattan shift of a spare cell's centre from its group's point,
+# within those 3 um, over which flow/spare_sites.py looks for a place that
+# no held wire crosses
+set spare_shift_um  2.5
+
 # Origin of the grid from the core's south-west corner. Of the offsets in
 # eighths of the pitch, this one covers the free row area with the fewest
 # groups (52) and none added outside the grid; with the grid on the corner
