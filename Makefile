@@ -261,7 +261,7 @@ image-route: $(call db,route)
 # Own sign-off scripts
 # ----------------------------------------------------------------------------
 
-.PHONY: clock-report stage-slack cell-mix spare-report spare-report-fault own-base own-1.2
+.PHONY: clock-report stage-slack cell-mix spare-report spare-report-fault spare-image own-base own-1.2
 
 clock-report: $(FINAL_DB)
 	mkdir -p $(REPORT_DIR)
@@ -311,6 +311,13 @@ spare-report-fault: $(FINAL_DB)
 	tail -5 $(REPORT_DIR)/spare_fault/report.log
 	echo "spare-report-fault: the report failed the bad database, as it must"
 
+# Picture of the spare grid over the die
+spare-image: $(FINAL_DB)
+	mkdir -p $(REPORT_DIR)
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(FINAL_DIR)/prase_ltm.def \
+	    -rd patch=$(patsubst %/,%,$(dir $(FINAL_DIR)))/patch/patch.json -rd png=$(REPORT_DIR)/spares.png \
+	    2>&1 | grep -v "^Warning: No mapping for layer" | tee $(REPORT_DIR)/spare_image.log
+
 OWN_SCRIPTS := final-check clock-report stage-slack cell-mix scan-flush
 
 own-base: $(call db,final)
@@ -322,7 +329,7 @@ own-base: $(call db,final)
 
 own-1.2: $(ECO12_DB)
 	status=0; \
-	for target in $(OWN_SCRIPTS) spare-report spare-report-fault; do \
+	for target in $(OWN_SCRIPTS) spare-report spare-report-fault spare-image; do \
 	    $(MAKE) $$target FINAL_DIR=$(ECO12_DIR)/final REPORT_DIR=$(ECO12_DIR)/reports || status=1; \
 	done; \
 	exit $$status

@@ -12,6 +12,13 @@ import sys
 
 import pya
 
+
+# klayout ends with status 0 on sys.exit with a message, so a failure prints
+# its message and exits with status 1
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 platform = os.path.join(flow_home, "platforms", "asap7")
 lef_dir = os.path.join(platform, "lef")
@@ -38,9 +45,9 @@ config.lef_files = (
 )
 for path in config.lef_files:
     if not os.path.isfile(path):
-        sys.exit("gds: missing LEF " + path)
+        fail("gds: missing LEF " + path)
 if not os.path.isfile(def_file):
-    sys.exit("gds: missing DEF " + def_file)
+    fail("gds: missing DEF " + def_file)
 
 # ----------------------------------------------------------------------------
 # Merge
@@ -72,7 +79,7 @@ for cell in final.each_cell():
         print("gds: orphan cell %s" % cell.name)
         errors += 1
 if errors:
-    sys.exit("gds: %d errors, %s not written" % (errors, gds_file))
+    fail("gds: %d errors, %s not written" % (errors, gds_file))
 
 final.write(gds_file)
 print("gds: wrote %s with %d cells" % (gds_file, final.cells()))

@@ -12,8 +12,16 @@
 import glob
 import json
 import os
+import sys
 
 import pya
+
+
+# klayout ends with status 0 on sys.exit with a message, so a failure prints
+# its message and exits with status 1
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
 
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
@@ -53,7 +61,7 @@ for inst in top.each_inst():
         top.shapes(cell_layer).insert(inst.bbox())
         box += inst.bbox()
 if box.empty():
-    raise SystemExit("eco_image: no new cell found in " + def_file)
+    fail("eco_image: no new cell found in " + def_file)
 
 signal_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
 for index in layout.layer_indexes():
