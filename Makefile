@@ -204,7 +204,10 @@ $(ECO12_DB): $(ECO12_DIR)/inputs.sha256
 	    2>&1 | tee $(ECO12_DIR)/place.log
 	$(call ECO_TIMED,$(ECO12_DIR),nets) flow/spare_nets.py $(ECO12_DIR)/patch/placed.def \
 	    $(ECO12_DIR)/patch/changed_nets.txt $(SPARE_LEFS) 2>&1 | tee $(ECO12_DIR)/nets.log
-	$(call ECO_TIMED,$(ECO12_DIR),route) flow/eco_route.sh $(ECO12_DIR)/patch $(ECO11_DIR)/final/prase_ltm.def \
+	# Ten iterations a round, since markers that the router cannot clear with
+	# the wires around them held pass to the next round with their nets
+	ECO_ROUTE_ITER=10 $(call ECO_TIMED,$(ECO12_DIR),route) flow/eco_route.sh $(ECO12_DIR)/patch \
+	    $(ECO11_DIR)/final/prase_ltm.def \
 	    2>&1 | tee $(ECO12_DIR)/route.log
 	ECO_DIR=$(ECO12_DIR)/patch FINAL_DIR=$(ECO12_DIR)/final ECO_CELLS='spare_*' \
 	    $(call ECO_TIMED,$(ECO12_DIR),finish) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO12_DIR)/finish.log

@@ -950,7 +950,13 @@ and 10,276 cells and wrote different databases. With it off, two complete
 builds under load still differed at that step alone (10,276 and 10,275 cells
 mirrored, logs the same up to it), so the step was taken out after placement,
 the clock tree and routing, at the cost of its small wire gain
-(runs/release_1.2.rst). The base's final DEF is recorded in eco/base.sha256,
+(runs/release_1.2.rst). The final stage first swaps data cells of a hold
+path to RVT, whose layout differs only in its implant. A miss that swaps leave
+is repaired with buffers, and the changed nets go to the held-wire route of
+the ECO stages (section 10.2) with every other wire held. A detailed route of
+the die from the routed database had reworked clean wires (875 markers after
+its first pass for one buffer) and then stopped on a pin without an access
+point (DRT-1231). The base's final DEF is recorded in eco/base.sha256,
 and that of 1.1 in eco/1.1/database.sha256. Each ECO checks the fingerprint
 of the database that it starts from and stops on a mismatch.
 
@@ -993,13 +999,18 @@ limit take in a cell's place within its group and the legalizer's move.
 Points that miss the free row area move to the nearest free place, and are
 kept only if they cover free row area that no other point covers. The grid
 (flow/spares.tcl) gives 52 groups and 624 cells, 75.1 um2 or 1.5% of the
-standard-cell area. Their fill is removed, the groups are legalized with
-every 1.1 cell locked, and the 52 tie nets are routed by the held-wire method
-of section 10.2. The scan flop's pins and obstructions fill every M2 track of
-its row over 1.2 um, and XOR2 has M2 pins too, so a spare that takes the place
-of fill lies under held M1 and M2 wires. The nets of those wires
-(flow/spare_nets.py) are routed again with the tie nets, and every other net
-is held. Fill is then placed again.
+standard-cell area. A group's cells stand in five short lines. The scan
+flop's pins and obstructions fill every M2 track of its row over 1.2 um, and
+XOR2 has M2 pins too, so a spare that takes the place of fill can lie under
+held M1 and M2 wires. Each line therefore takes the free sites, within a
+Manhattan shift of 2.5 um of every cell centre from the group's point, that
+the fewest held nets cross (flow/spare_sites.py); a line that finds no free
+site within that shift looks two, four and eight times as far, and the
+distance check of the stage then judges the required types. Every 1.1 cell
+stays locked while the groups are legalized. The nets whose wires still
+cross a spare (flow/spare_nets.py) are routed again with the 52 tie nets by
+the held-wire method of section 10.2, and every other net is held. Fill is
+then placed again.
 
 A later change uses a spare gate by rewiring its inputs from the tie net and
 connecting its output, in metal only. A spare flip-flop is clocked only from

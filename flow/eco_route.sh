@@ -7,8 +7,9 @@
 # Run as: flow/eco_route.sh ECO_DIR BASE_DEF
 #
 # The router's own checker is run on each spliced DEF, with every net
-# regular, in the box of every net routed so far, and compared with the same
-# box of the base. Both nets of each new marker are routed again in the next
+# regular, in boxes around the nets routed so far (one a cluster of
+# overlapping net boxes, flow/eco_drc.tcl), and compared with the same boxes
+# of the base. Both nets of each new marker are routed again in the next
 # round, with the next seed, on the last round's DEF with every other wire
 # held; from the fourth round on, so are the signal nets within 0.15 um of the
 # marker. Nets that the router leaves with markers are released in the same

@@ -231,11 +231,19 @@ set seed_args {}
 if {[info exists ::env(ECO_SEED)] && $::env(ECO_SEED) ne ""} {
     set seed_args [list -or_seed $::env(ECO_SEED)]
 }
-# A round stops after 20 iterations. A marker that the router cannot clear
-# with the wires around it held then passes to the next round, which
-# releases the nets of the marker, where 64 iterations on the spare tie nets
-# kept the same 15 markers for over an hour.
-detailed_route -droute_end_iter 20 -output_drc $drc_report -verbose 1 {*}$seed_args
+# A round stops after 20 iterations, or ECO_ROUTE_ITER. A marker that the
+# router cannot clear with the wires around it held then passes to the next
+# round, which releases the nets of the marker, where 64 iterations on the
+# spare tie nets kept the same 15 markers for over an hour, and 20 on the
+# tie nets with the crossing nets kept 5 from the 5th iteration on.
+set end_iter 20
+if {[info exists ::env(ECO_ROUTE_ITER)] && $::env(ECO_ROUTE_ITER) ne ""} {
+    set end_iter $::env(ECO_ROUTE_ITER)
+    if {![string is integer -strict $end_iter] || $end_iter < 1} {
+        error "eco_route: ECO_ROUTE_ITER must be a positive integer, not $end_iter"
+    }
+}
+detailed_route -droute_end_iter $end_iter -output_drc $drc_report -verbose 1 {*}$seed_args
 
 set open {}
 foreach net $changed {
