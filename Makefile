@@ -443,7 +443,9 @@ scan-flush:
 
 # Each draw of the deck covers 57 of the die's 285 windows. The seeds are
 # drawn four at a time until every window that holds a spare group or a tie
-# net has been drawn once, counting the draw of the full sign-off run.
+# net has been drawn once, counting the draw of the full sign-off run. A
+# seed's draw is kept, and not run again, while the GDS it read has the same
+# content and its log shows the run's verdict.
 DRC_SEEDS   := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21
 DRC_DIR     := $(ECO12_DIR)/drc
 
@@ -451,6 +453,7 @@ drc-coverage: $(ECO12_DB)
 	mkdir -p $(DRC_DIR)
 	scripts/spare_boxes.py $(ECO12_DIR)/final/prase_ltm.def \
 	    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef) > $(DRC_DIR)/boxes.txt
+	gds_sum=$$(sha256sum < $(ECO12_DIR)/final/prase_ltm.gds | cut -d' ' -f1); \
 	runs=$(ECO12_DIR)/signoff; \
 	set -- $(DRC_SEEDS); \
 	while true; do \
@@ -463,12 +466,19 @@ drc-coverage: $(ECO12_DB)
 	    batch=(); \
 	    while [[ $$# -gt 0 && $${#batch[@]} -lt 4 ]]; do batch+=($$1); shift; done; \
 	    for seed in "$${batch[@]}"; do \
+	        if [[ $$(cat $(DRC_DIR)/seed_$$seed.gds.sha256 2>/dev/null) == "$$gds_sum" ]] && \
+	            grep -q "SIGNOFF PARTIAL" $(DRC_DIR)/seed_$$seed.log; then \
+	            echo "drc-coverage: seed $$seed kept, drawn on the same GDS"; \
+	            continue; \
+	        fi; \
+	        rm -f $(DRC_DIR)/seed_$$seed.gds.sha256; \
 	        (cd $(ECO12_SRC) && signoff run eco/1.2/prase_ltm.toml --only drc --seed $$seed -j 3 \
 	            --out ../drc/seed_$$seed > ../drc/seed_$$seed.log 2>&1) & \
 	    done; \
 	    wait; \
 	    for seed in "$${batch[@]}"; do \
 	        grep -q "SIGNOFF PARTIAL" $(DRC_DIR)/seed_$$seed.log || { tail -20 $(DRC_DIR)/seed_$$seed.log; exit 1; }; \
+	        echo "$$gds_sum" > $(DRC_DIR)/seed_$$seed.gds.sha256; \
 	        runs="$$runs $(DRC_DIR)/seed_$$seed"; \
 	    done; \
 	done

@@ -140,7 +140,9 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - The changed nets are routed with every other net held.
      - runs/eco_1.1.rst: one round routed the 54 changed nets with every
        other net held, and sign-off found 65 nets rerouted, +4.3 ps of FF hold
-       and no routing or DRC marker
+       and no routing or DRC marker. Since release 1.2 the base's final
+       repair is routed the same way, after its route of the die stopped on
+       DRT-1231 (runs/release_1.2.rst, sections 1.3 and 1.4)
    * - E2
      - Running the 1.0 final stage again on the patched database either loses
        the patch or writes over the base.
@@ -174,9 +176,9 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        (eco/1.1/prase_ltm.toml) and output folder.
      - CI runs the bench of the frozen design and the benches, mutants and
        coverage of the 1.1 copy (``make eco-function-1.1``); in
-       runs/release_1.2.rst the base and 1.1 of a trial build were signed off
-       each from its own folder, and ``make signoff`` of all three levels from
-       a clean checkout is still to be run (open)
+       runs/release_1.2.rst ``make signoff`` in a clean clone built the base
+       and applied 1.1 and 1.2, each in its own folder and signed off from
+       it
    * - E5
      - Nothing checks that the rebuilt base is the released database.
      - serious
@@ -185,8 +187,8 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        eco/1.1/database.sha256), and a mismatch stops the ECO. Since release
        1.2 the base fingerprint is that of the repeatable rebuild.
      - runs/release_1.2.rst: flow/check_fingerprint.sh seen to fail on a
-       changed DEF; the fingerprint of the flow without the mirroring step is
-       still to be matched by a second clean build (open)
+       changed DEF; two clean builds matched the base fingerprint, and a
+       second 1.1 run matched the 1.1 fingerprint
    * - S1
      - The spare flip-flops fail ``frozen`` clock_tree, which counts each
        added register, if ``except`` names only the fill that the spares
@@ -203,8 +205,8 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - No archive is kept. The base is rebuilt by a repeatable flow, and the
        fingerprint is checked on the rebuilt database that the ECO reads.
      - runs/release_1.2.rst: the fingerprint check seen to fail on a changed
-       DEF; two clean builds with equal final checksums are still to be run
-       (open)
+       DEF; two clean builds, one under the other's load, with every stage
+       database and the final DEF the same (section 1.5)
    * - S3
      - Committed release databases are out of scope, so the base must be
        rebuilt, and no rebuild repeated release 1.0.
@@ -214,9 +216,9 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        rebuilt base is signed off again, and its fingerprint replaces that of
        1.0. The GDS of 1.0 and 1.1 as handed off cannot be rebuilt.
      - runs/release_1.2.rst: the clock tree stage run four times from one
-       placed database, and two complete builds under load that still
-       differed at the mirroring step, which was then taken out; the builds
-       without it are still to be compared (open)
+       placed database, two complete builds under load that still differed
+       at the mirroring step, which was then taken out, and two clean builds
+       without it that were the same at every stage (section 1.5)
    * - S4
      - Each DRC draw covers 57 of 285 windows and favours windows with many
        signal wires, so the windows of the change may never be drawn.

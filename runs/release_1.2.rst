@@ -62,52 +62,225 @@ ran beside it::
 
     Out of memory: Killed process 29913 (openroad.bin) ... anon-rss:16941796kB
 
-It was started again at 19:14 in an empty build folder, alone beside the
-first build, with the kernel told to kill it first.
+It was started again in an empty build folder. Every stage database of the
+two builds through the clock tree was the same byte for byte, and so were
+their routing logs as far as the second one had come (6,218 markers after
+the first detailed pass in both).
 
 The first build's routing stage took 7,691 s (19.96 GB) under that load. Its
-final stage then found hold at FF at -3.0 ps, swapped four input buffers to
-RVT (-0.7 ps left), added one hold buffer and routed the die again. The
-release build and the first build of section 1.2 both left that stage at
--0.0 ps, and six swaps took them to +2.3 ps with no buffer and no new
-route.
-
-At 21:00 the stage databases of the two builds were compared. Every one
-through the clock tree stage was the same byte for byte, and the second
-build's routing log, 476 lines so far without times and memory, was the same
-as the first one's (6,218 markers after the first detailed pass in both)::
-
-    synth         433b15b5f243  433b15b5f243
-    scan          1a80f619fe53  1a80f619fe53
-    floorplan     5f2294a08e8c  5f2294a08e8c
-    pdn           be9e5718999f  be9e5718999f
-    global_place  892ec018a82f  892ec018a82f
-    stitch        dcf06692ba54  dcf06692ba54
-    place         971c3aaf8ed4  971c3aaf8ed4
-    cts           fa5da99f5802  fa5da99f5802
-
-The first build's final stage then stopped in its route of the die, about
-1 h 30 min after it began, with the failure that the release 1.1 review
-recorded for a plain incremental route on this block (row E1)::
+final stage found hold at FF at -3.0 ps, swapped four input buffers to RVT
+(-0.7 ps left), added one hold buffer and routed the die again. That route
+left 875 M1 and M2 spacing markers after its first pass, for one buffer and
+two nets, and then stopped, about 1 h 30 min after the stage began, with the
+failure that the release 1.1 review recorded for a plain incremental route
+on this block (row E1)::
 
     [ERROR DRT-1231] Pin frame_height\[12\]/SI does not have access point
     Error: eco.tcl, 170 DRT-1231
 
-So the flow without the mirroring step does not reach its final DEF yet. The
-released base and the first build of section 1.2 left routing at -0.0 ps of
-hold and closed it by swaps alone, while this layout left it at -3.0 ps and
-needed a buffer. The second build was still in its routing stage and would
-meet the same stage. eco/base.sha256 and eco/1.1/database.sha256 still hold
-the checksums of section 2, so ``make signoff`` stops at the base check.
-The fix belongs to the final stage: route its repair by the held-wire method
-of the ECO stages, or destroy the wires of the nets at a pin without
-access and route again (``signoff help closing``), or leave more hold margin in the
-routing stage so that swaps suffice.
+The release build and the first build of section 1.2 had left routing at
+-0.0 ps of hold and closed it by swaps alone, so they never met that route.
+The second build was stopped.
 
-2 Trial of the ECO layout on the first build
+1.4 The final stage's repair by the held-wire route
+---------------------------------------------------
+
+Since 31fe891 the final stage (flow/eco.tcl) no longer routes the die. A
+miss that swaps leave is repaired with buffers, every base cell locked, and
+the changed nets go to the held-wire route of the ECO stages
+(flow/eco_route.sh), then to flow/eco_finish.tcl for fill, views and timing.
+Its first run, on the first build's routed database, stopped in the route:
+``scan_in[0] has pins but no wiring``. The repair had dropped that net's
+wire while its pins stayed, so since f7f7fa7 every net that the repair
+leaves without a wire goes to the route as well. The second run of the stage
+on the same routed database (scripts at 8291518) gave::
+
+    eco: routed database, worst setup 63.7 ps, worst hold -3.0 ps
+    eco: 4 cells swapped to RVT (input1985, input1942, input1990, input1987), worst hold now -0.7 ps
+    eco: 1 nets whose pins did not change lost their wire in the repair
+    eco: 1 cells added, 1 added, resized or moved, 3 nets to route again
+    eco_route: clean after 1 round(s), 3 nets routed
+    worst slack max 63.73
+    worst slack min 5.10
+
+The stage took 64 s, the route 100 s (2.8 GB), the finish 68 s and the GDS
+13 s. The final DEF, 47b89a7a, was committed as the base fingerprint
+(eco/base.sha256, 60ab3ba) before either clean build below had reached its
+final stage.
+
+1.5 Two clean builds
+--------------------
+
+Two clean clones were started side by side at 31fe891 and moved forward
+(``git pull --ff-only``) to 8291518 while they ran, before their final stage;
+the commits between change the final stage, the spare stage, the held-wire
+route's check and the docs, and none of the files that the stages before the
+final one read. The first ran ``make signoff`` (the release run of section 6),
+the second ``make base-check`` at lower priority (``nice -n 5``), marked as
+the one the kernel kills first on a lack of memory. Each loaded the other, and until
+22:42 a 1.2 trial route at four threads loaded both. Every stage database
+was the same in both builds, and both final DEFs matched the fingerprint::
+
+    stage          first build   second build
+    synth          433b15b5f243  433b15b5f243
+    scan           1a80f619fe53  1a80f619fe53
+    floorplan      5f2294a08e8c  5f2294a08e8c
+    pdn            be9e5718999f  be9e5718999f
+    global_place   892ec018a82f  892ec018a82f
+    stitch         dcf06692ba54  dcf06692ba54
+    place          971c3aaf8ed4  971c3aaf8ed4
+    cts            fa5da99f5802  fa5da99f5802
+    route          4044c1b2c462  4044c1b2c462
+    final          ea4805c0196c  ea4805c0196c
+
+    check_fingerprint: build/flow/final/prase_ltm.def matches eco/base.sha256 (sha256 47b89a7ab78c15a3f39b44feb839f437d77e89d35c768881f7f00702979cd3bc)
+
+The routed database was also the same as that of the first build of
+section 1.3 (4044c1b2c462), which had run at fc72d47 under another load.
+The stage times of the first build were, in seconds: synthesis 134 and 23,
+scan 17, floorplan 19, power grid 74, global placement 171, stitch 16,
+placement 135, clock tree 255, routing 6,193 (19.7 GB), final 72, repair
+route 114, repair finish 70 and GDS 12; about two hours in all. The second
+build's routing took 8,849 s at its lower priority, and the build 10,016 s.
+
+2 Base
+======
+
+The first build's ``make signoff`` signed the base off with
+signoff/prase_ltm.toml (``make signoff-base``, ``--out build/signoff/base``)::
+
+    PASS  rtl          7 of 7 items passed, 901 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS prase_ltm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The clone stood beside the lock folder, so the lock check compared the
+limits. The own scripts (``make own-base``) then ran on the base: the
+floorplan and scan targets were met (4,927 of 4,927 scan flops on eight
+chains of 615 and 616), the SLVT share was 19.6%, utilization 54.8%, and
+the clock report gave, at SS, TT and FF, a mean insertion delay of 541.3,
+401.1 and 319.7 ps and an all-register skew of 76.1, 57.4 and 46.7 ps. The
+tree differs from that of release 1.0, whose mean insertion delay was
+412.1 ps at SS and skew 101.9 ps, with 7,544 tree pins against 7,460: the
+clock tree stage reads another placement since the mirroring pass was taken
+out after placement. The cause of the longer insertion within the tree was
+not traced. Section 5 sets the base against release 1.0.
+
+3 Release 1.1 on the base
+=========================
+
+In the same run, ``make eco-1.1`` checked the base fingerprint, applied
+eco/1.1/change.patch to the copy in build/eco/1.1/src, synthesized it beside
+the base's build, and patched the base::
+
+    eco_compare: 6156 points, 6152 equal, 4 differ: status_error\[0\]/D status_error\[1\]/D status_error\[2\]/D status_error\[3\]/D
+    eco_patch: 4 registers rewired, 21 cells added, 11 removed, 28 base nets reused, 54 nets to route
+    eco_route: clean after 1 round(s), 54 nets routed
+
+The stage times were 40 s compare, 52 s patch, 9 s place, 54 s verify,
+426 s route (14.7 GB), 93 s finish and 17 s GDS. The 1.1 DEF, 7b5f311b, was
+written to eco/1.1/database.sha256 (46669ab) while the GDS step ran, so that
+the run's own check could read it::
+
+    check_fingerprint: build/eco/1.1/final/prase_ltm.def matches eco/1.1/database.sha256 (sha256 7b5f311b7d79d0f5991d99d25296c698d602d53bde8ab2ba63d0f436965cb22f)
+
+Since that check compares the run with itself, the second build then ran
+``make eco-check-1.1`` on its own base (885 s), and its 1.1 DEF matched the
+same checksum. ``make signoff-1.1``, from the copy with
+eco/1.1/prase_ltm.toml, gave::
+
+    PASS  frozen       7 of 7 items passed, 270 s
+            note: placement: frozen.except allows 11 changes
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS prase_ltm: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The copy does not stand beside the lock folder, so lock is not applicable
+there; the base's run of the same limits compared it. The ``frozen`` figures
+were 21 cells added, 11 removed, 0 resized, 0 moved and 65 nets rerouted,
+and the goals held (0 moved, 0 resized, 11 removed).
+
+4 Release 1.2 on 1.1
+====================
+
+4.1 Spare groups
+----------------
+
+``make eco-1.2`` checked the 1.1 fingerprint and added the groups::
+
+    eco_spares: staggered grid, 34.0 um pitch, grid rows 17.0 um apart, origin 17.0 6.375 um from the core corner
+    eco_spares: 52 groups, 27 on the grid point, 25 moved to the nearest free row area
+    spare_sites: 260 lines placed, 218 clear of held wires, 60 crossings by held nets
+    eco_spares: 32508 logic cells, farthest from a group point 17.232 um (Manhattan), clkbuf_leaf_12_clk_regs
+    eco_spares: nand2  104 spares, farthest logic cell 17.658 um away, eco_34550
+    eco_spares: nor2   104 spares, farthest logic cell 17.577 um away, _27375_
+    eco_spares: inv    104 spares, farthest logic cell 17.550 um away, _27375_
+    eco_spares: aoi22   52 spares, farthest logic cell 18.792 um away, eco_34550
+    eco_spares: oai22   52 spares, farthest logic cell 18.684 um away, clkbuf_leaf_12_clk_regs
+    eco_spares: ao22    52 spares, farthest logic cell 18.927 um away, clkbuf_1_0__f_u_config.g_vertical\[5\].coefficient_clk
+    eco_spares: xor2    52 spares, farthest logic cell 18.927 um away, _47196_
+    eco_spares: flop    52 spares, farthest logic cell 19.197 um away, _37544_
+    eco_spares: 624 spare cells in 52 groups, 75.1 um2 of 5082.5 um2 standard-cell area (1.48 %, fill left out)
+    eco_place: 624 cells placed, 52 nets left for routing
+    spare_nets: 624 spares, 60 of 33049 held nets cross them and are routed again
+
+Every logic cell lies within 20 um of a spare of each type. On the trial 1.1
+database of section 7, the first way of placing the lines (nearest the grid
+point, legalized) left 227 held nets across the spares; choosing the free
+sites that the fewest held nets cross (flow/spare_sites.py) left 67 there
+and 60 here.
+
+4.2 Route
+---------
+
+The held-wire route of the 52 tie nets and the 60 crossing nets closed in
+four rounds of at most ten iterations, 127 nets routed in all::
+
+    round 1  112 nets  router left 6 M2 shorts, between the tie nets of groups 15 and 37
+                       and two held nets and their obstruction copies
+    round 2  126 nets  router clean; check 294 markers against 289 of 1.1 in the same
+                       9 boxes, 5 new: groups 36 and 45 on M3 (corner spacing, end of line)
+    round 3    3 nets  group 45's tie net still has its own end-of-line marker on M3
+    round 4    1 net   eco_route: no new marker around the routed nets
+                       eco_route: clean after 4 round(s), 127 nets routed
+
+The stage times were 70 s spares, 7 s place, 10 s nets, 3,057 s route,
+81 s finish and 13 s GDS. The route's peak memory was 29.8 GB: the checker's
+boxes are merged where they overlap, and overlapping boxes chained into one
+over most of the die (29,653 to 185,755 by -2,755 to 135,824 nm). The
+finish read +63.9 ps of setup at SS and +5.0 ps of hold at FF on its own
+extraction, and flow/spare_mark.tcl set ``dont_touch`` on the 624 spares
+again after the DEF round trip.
+
+4.3 Sign-off
+------------
+
+``make signoff-1.2`` in the same run failed on one figure alone::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 1.8718e+05, recorded as 1.8335e+05 (within 3.67e+03)
+    SIGNOFF FAIL prase_ltm (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+runs/signoff.csv held the figures of release 1.1 on the 1.0 database
+(183,354 um of wire). The new base has 186,284 um, 1.1 on it 186,771 um, and
+the tie nets and rerouted crossing nets of 1.2 add 407 um more. Every other check passed,
+``frozen`` among them::
+
+    PASS  frozen       7 of 7 items passed
+            note: clock_tree: frozen.except allows 52 changes
+    PASS  goals        5 of 5 items passed
+
+with 624 cells added, 0 removed, 0 resized, 0 moved and 117 nets rerouted.
+Section 6 gives the record and the release run.
+
+RECORD_PLACEHOLDER
+
+7 Trial of the ECO layout on the first build
 ============================================
 
-The first build of section 1.2 (mirroring step still in) served as the base
+The first build of section 1.2 (mirroring step still in) served, before the
+runs above, as the base
 for a trial of the new layout in a clean clone, with its own ``make`` targets.
 Each figure below comes from that clone, at the commits named.
 
@@ -163,7 +336,7 @@ NAND2, NOR2 or inverter and 17.1 um from a flop). The held-wire route of the
   iterations, and the trial was stopped there to free the machine for the
   builds of section 1.3.
 
-3 Fingerprint check
+8 Fingerprint check
 ===================
 
 flow/check_fingerprint.sh compares the SHA-256 checksum of a final DEF with
@@ -172,7 +345,7 @@ fail on a copy of a final DEF with one comment line added::
 
     check_fingerprint: /tmp/changed.def differs from eco/base.sha256 (sha256 dde154fd..., recorded da8c5daa...)
 
-4 Own checks with spare cells
+9 Own checks with spare cells
 =============================
 
 The clock report, the scan checks and the cell mix were run on a copy of the
@@ -204,8 +377,8 @@ The route and finish steps pass the block through DEF, which drops
 dont_touch, so flow/spare_mark.tcl sets it again on the final database. It
 was run once on a trial database (624 spare cells marked).
 
-5 Not run
-=========
+10 Open
+=======
 
 - The flow without the mirroring step stops in its final stage on DRT-1231
   (section 1.3), so its final DEF, the new fingerprints and ``make signoff``

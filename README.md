@@ -19,12 +19,14 @@ handed off cannot be rebuilt: its flow ran OpenROAD with address
 randomisation on and a mirroring pass, and rebuilds differed from it at that
 pass.
 
-Version 1.2 changes no function. It makes the flow repeatable, lays out the
-1.1 change as a patch on the frozen design (eco/1.1), and adds 52 groups of
-spare cells to the routed 1.1 database (eco/1.2), so that later changes can
-be made in metal alone. rtl/ and the tests are those of the frozen design,
-and `make` builds the base, then 1.1 and 1.2 in folders of their own. Release
-1.2 is not signed off yet (Status below).
+Version 1.2 changes no function: the flow is repeatable, the 1.1 change is
+a patch on the frozen design (eco/1.1), and 52 groups of spare cells are
+added to the routed 1.1 database (eco/1.2), so that later changes can be
+made in metal alone. rtl/ and the tests are those of the frozen design, and
+`make` builds the base, checks its fingerprint, and applies 1.1 and 1.2 in
+folders of their own. The figures of 1.2 come from `make signoff` in a clean
+clone, started at 31fe891 and moved forward to 46669ab while it ran
+(runs/release_1.2.rst); Status says what of 1.2 is still open.
 
 ## Targets
 
