@@ -274,7 +274,87 @@ the tie nets and rerouted crossing nets of 1.2 add 407 um more. Every other chec
 with 624 cells added, 0 removed, 0 resized, 0 moved and 117 nets rerouted.
 Section 6 gives the record and the release run.
 
-RECORD_PLACEHOLDER
+5 Release 1.2 against 1.1 and 1.0
+=================================
+
+The table below was written by scripts/release_table.py from the report.json
+of each sign-off run of section 2 to 4 (the 1.2 column from the ``--record``
+run of section 6, on the same database as ``make signoff-1.2``) and the
+stage-slack report of the same database (``make stage-slack``; for 1.1 the
+script was run by hand on build/eco/1.1/final). The last column is typed
+from runs/release_1.0.rst, which gives the 1.0 database's figures; its
+placed cell count was not recorded.
+
+========================  =======================  =======================  =======================  =======================
+figure                    base                     1.1                      1.2                      release 1.0
+========================  =======================  =======================  =======================  =======================
+verdict                   PASS                     PASS                     PASS                     PASS
+setup at SS, func         +63.7 ps                 +63.7 ps                 +63.9 ps                 +64.7 ps
+hold at FF / TT / SS      +5.2 / +14.0 / +12.5 ps  +5.2 / +14.0 / +12.6 ps  +5.2 / +14.0 / +12.5 ps  +4.3 / +13.6 / +17.7 ps
+drop, VDD / VSS           1.62% / 2.39%            1.62% / 2.39%            1.62% / 2.39%            1.62% / 2.39%
+power at TT               53.1 mW                  53.1 mW                  53.1 mW                  53.0 mW
+port-register skew at SS  22.3 ps                  22.3 ps                  22.3 ps                  30.2 ps
+worst stage slack at SS   +118.8 ps (E11)          +118.7 ps (E11)          +119.0 ps (E11)          +111.4 ps (E2)
+cells, netlist / placed   28,762 / 32,498          28,523 / 32,508          28,523 / 33,132          28,762 / not recorded
+cell area, utilization    4,910.0 um2, 54.8%       4,910.9 um2, 54.8%       4,986.0 um2, 55.1%       4,915.6 um2, 54.8%
+wire length               186,284 um               186,771 um               187,178 um               182,855 um
+markers, router / DRC     0 / 0                    0 / 0                    0 / 0                    0 / 0
+========================  =======================  =======================  =======================  =======================
+
+The worst stage is now E11 (the output register against ``m_axis_tready``),
+at +118.8 ps; in release 1.0 it was E2 at +111.4 ps, which is +135.6 ps on
+the new base. The own clock report of 1.2 gave the base's figures to within
+0.1 ps (541.4, 401.2 and 319.8 ps mean insertion, 76.2, 57.5 and 46.8 ps
+skew at SS, TT and FF, worst clock-pin slew 40.2 ps at TT), with the 52 spare
+flip-flops named and left out while their outputs are open. The cell mix
+gave 19.6% SLVT and 55.1% utilization with the spares, the floorplan and scan
+check and the scan flush passed (4,927 of 4,927 scan flops on a chain), and
+the spare report passed::
+
+    spare_report: PASS, 52 groups, 624 spare cells
+
+Its distances are those of section 4.1. Only 37 leaf nets of the tree lie
+below ``clk`` before any of the 141 clock gate pins, so a group's nearest
+such leaf is 0.7 to 75.2 um away, with FF arrivals of 308.8 to 333.7 ps::
+
+    g24  clknet_leaf_0_clk_regs                 3.434 um  driver clkbuf_leaf_0_clk_regs/Y       arrival  326.8 ps at u_ingress.input_data\[14\]/CLK (15 pins, 326.7 to 327.2 ps)
+    g49  clknet_leaf_5_clk_regs                75.233 um  driver clkbuf_leaf_5_clk_regs/Y       arrival  333.7 ps at u_chan_r.log2_write/CLK (3 pins, 333.5 to 333.9 ps)
+
+The spare report failed, as it must, on the copy that tests/cases/spare_fault.tcl
+makes, with one spare output driven and one input left open::
+
+    spare_report: FAULT: output spare_g00_inv_0/Y drives net fault_spare_net with 1 other pin(s): fault_spare_load/A
+    spare_report: FAULT: input spare_g01_nand2_1/B is unconnected
+    Error: spare_report.tcl, 408 spare_report: 4 fault(s) in the spare cells of build/eco/1.2/reports/spare_fault/prase_ltm.odb
+
+The picture below (``make spare-image``, scripts/spare_image.py) shows the
+groups as dark squares over the die, the macros grey, and the diamond of
+17 um around each group's place.
+
+.. image:: images/spares_1.2.png
+
+``make views`` wrote the hand-off views of 1.2 into build/eco/1.2/views, each
+Liberty corner in a run of its own (72 s abstract, 31, 32 and 25 s Liberty).
+
+6 Record and release
+====================
+
+``signoff run eco/1.2/prase_ltm.toml -j 10 --record --out ../signoff_record``,
+run by hand from the copy build/eco/1.2/src on the database of section 4,
+gave::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS prase_ltm: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and its runs/signoff.csv was committed: against the 1.1 record it has
+4,985.97 um2 of cell area (4,916.55), 187,178 um of wire (183,354), 53.09 mW
+(53.03), +63.9 ps of setup (+64.7) and +5.2 ps of hold (+4.3). The
+``--release`` run had not ended when this record was written.
+
+Every file that a stage of the run read has the same content at 47446c9 as
+at the commit where the stage ran (``git diff`` of the stage inputs between
+31fe891, 8291518, 46669ab and 47446c9 lists no file).
+
 
 7 Trial of the ECO layout on the first build
 ============================================

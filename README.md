@@ -25,35 +25,39 @@ added to the routed 1.1 database (eco/1.2), so that later changes can be
 made in metal alone. rtl/ and the tests are those of the frozen design, and
 `make` builds the base, checks its fingerprint, and applies 1.1 and 1.2 in
 folders of their own. The figures of 1.2 come from `make signoff` in a clean
-clone, started at 31fe891 and moved forward to 46669ab while it ran
-(runs/release_1.2.rst); Status says what of 1.2 is still open.
+clone, started at 31fe891 and moved forward to 47446c9 while it ran, and
+the runs beside it (runs/release_1.2.rst); Status says what of 1.2 is still
+open.
 
 ## Targets
 
-The figures below come from the sign-off run of `make signoff` for release
-1.1 and the own reports of the same database, at commit 2b6ea0f
-(runs/eco_1.1.rst), unless the last column names another run in runs/. Paths,
-power and drop that involve the macros rest on their typical-only views, so
-they are estimates. The figures of 1.0 are in runs/release_1.0.rst.
+The figures below come from the sign-off runs and own reports of release 1.2
+in `make signoff` (runs/release_1.2.rst, sections 2 to 5): the sign-off
+figures from the `--record` run of 1.2 and the own reports from
+build/eco/1.2/reports, unless the last column names another run in runs/.
+Paths, power and drop that involve the macros rest on their typical-only
+views, so they are estimates. The figures of 1.0 are in runs/release_1.0.rst
+and those of 1.1 on the 1.0 database in runs/eco_1.1.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 1.000 ns | +64.7 ps (func), +5,572.1 ps (shift) | signoff |
-| hold, every corner | 0 ps | +4.3 ps at FF, +13.6 ps at TT, +17.7 ps at SS | signoff |
+| clock, setup at SS | 1.000 ns | +63.9 ps (func) | signoff |
+| hold, every corner | 0 ps | +5.2 ps at FF, +14.0 ps at TT, +12.5 ps at SS | signoff |
 | throughput | 1000 pixels per kcycle | 1000.000 | signoff (bench) |
 | E0 to port latency | 14 cycles | 11, at most 13 one round trip after a stall | bench |
-| setup slack of each stage, E0 to port | non-negative at SS | +111.7 ps worst (E2) | stage slack |
-| cells | 28,772 planned, the synthesized count of 1.0 at HTAPS 21 (the first estimate of about 50,000 is out of reach) | 28,523 (27,078 logic cells) in the 1.1 synthesis, 21 added and 11 removed in the layout | 2026-12-25_sizing, signoff |
-| utilization | 53% at floorplan | 52.5% at floorplan, 53.1% placed, 54.8% final | cell mix |
+| setup slack of each stage, E0 to port | non-negative at SS | +119.0 ps worst (E11) | stage slack |
+| cells | 28,772 planned, the synthesized count of 1.0 at HTAPS 21 (the first estimate of about 50,000 is out of reach) | 28,523 in the 1.1 synthesis; 33,132 placed, 624 of them spares | 2026-12-25_sizing, signoff |
+| utilization | 53% at floorplan | 52.5% at floorplan, 53.1% placed, 54.8% base final, 55.1% with the spares | cell mix |
 | outline | 1.25 : 1, die at most 27,000 um2 | core 178.42 x 142.56 um, die 183.82 x 146.88 um (26,999 um2) | signoff (goals) |
 | SLVT share | at most 35% | 19.6% final | cell mix |
-| clock skew at port registers | sign-off's bar | 30.2 ps at SS | signoff |
-| clock skew, all registers | reported | 101.9 ps SS, 76.0 ps TT, 62.0 ps FF | clock report |
-| insertion delay, mean | reported | 412.1 ps SS, 306.3 ps TT, 245.8 ps FF | clock report |
-| clock-pin slew at TT | 60 ps | 45.7 ps (own, every tree pin), 31.1 ps (sign-off, clock pins) | clock report, signoff |
+| clock skew at port registers | sign-off's bar | 22.3 ps at SS | signoff |
+| clock skew, all registers | reported | 76.2 ps SS, 57.5 ps TT, 46.8 ps FF | clock report |
+| insertion delay, mean | reported | 541.4 ps SS, 401.2 ps TT, 319.8 ps FF | clock report |
+| clock-pin slew at TT | 60 ps | 40.2 ps (own, every tree pin), 34.9 ps (sign-off, clock pins) | clock report, signoff |
 | static IR drop | 3% per rail | 1.62% VDD, 2.39% VSS | signoff |
-| power | reported | 53.0 mW at TT, 41.0 mW of it in the macros | signoff |
-| DRC, LVS | clean | 0 judged markers in the default draw of 57 windows; LVS of metal and vias clean (1.0: nine draws, 155 of 285 windows) | signoff, drc_coverage |
+| power | reported | 53.1 mW at TT, 41.0 mW of it in the macros | signoff |
+| spare cells | every logic cell within 20 um of a group, under 2% of the cell area | 52 groups, 624 cells, 75.1 um2 (1.48%); farthest logic cell 17.7 um from a NAND2, NOR2 or INV, 19.2 um from a flop | spare report |
+| DRC, LVS | clean | 0 judged markers in every draw; LVS of metal and vias clean; the draws over the spare windows are running | signoff, drc_coverage |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% of 630 lines and 210 branches (1.1 RTL) | signoff |
 | surviving mutants | a test each | bounded equivalence proofs of 10, 20, 104 and 105 (`make formal`) | doc/verification.rst |
 
@@ -94,40 +98,43 @@ Closed:
   checksum that stops a patch of any other database (runs/eco_1.1.rst),
 - the SS clock skew traced to tree depth (doc/plan.rst, section 8.4), and the
   planned size stated as the synthesized count (doc/plan.rst, section 9),
-- release 1.2 in part: every OpenROAD run with address randomisation off,
-  the mirroring pass taken out after two such builds still differed there,
-  the 1.1 change as the patch eco/1.1/change.patch applied to a copy with its
-  own sign-off configuration (CI runs the frozen design's bench and the 1.1
-  copy's benches, mutants and coverage), the fingerprint check of each level,
-  the spare stage, spare report and spare-aware own checks, and design review
-  rows S1 to S5 (runs/release_1.2.rst).
+- release 1.2 (runs/release_1.2.rst): every OpenROAD run with address
+  randomisation off and the mirroring pass taken out; the final stage's
+  repair routed by the held-wire method, after its route of the die stopped
+  on DRT-1231; two clean builds, one under the other's load, with every
+  stage database and the final DEF the same, and that DEF as the base
+  fingerprint; the 1.1 change as the patch eco/1.1/change.patch applied to a
+  copy with its own sign-off configuration (CI runs the frozen design's bench
+  and the 1.1 copy's benches, mutants and coverage), its fingerprint matched
+  by a second run; 52 spare groups on a 34 by 17 um staggered grid, placed
+  where the fewest held wires cross them, their tie nets routed clean in
+  four held-wire rounds with every base cell locked; SIGNOFF PASS of the base
+  (29 passed) and of 1.1 (29 passed) in `make signoff` of a clean clone, and
+  of 1.2 in its `--record` run (28 passed, `frozen` with 624 added and 0
+  moved, resized or removed); the spare report, the spare-aware own checks,
+  the views and the spare grid picture on 1.2; design review rows S1 to S5.
 
 Open:
-- release 1.2 is not signed off. Two complete builds with address
-  randomisation off still differed, at the mirroring step of the clock tree
-  stage, so that step was taken out of the flow. Two builds without it, both
-  under load, had the same database after every stage through the clock
-  tree. The new layout then left routing at -3.0 ps of hold, and the final
-  stage's buffer and route of the die stopped on DRT-1231 (a pin without
-  access), so the flow does not reach its final DEF. eco/base.sha256 and
-  eco/1.1/database.sha256 hold the checksums of a build with the mirroring
-  step (runs/release_1.2.rst, section 2), so `make signoff` stops at the base
-  check until they are renewed. The base, 1.1 and 1.2 of the new flow, their
-  sign-off runs from a clean checkout, the DRC draws over the spare windows,
-  and `--record` and `--release` of 1.2 are still to be run,
-- the held-wire route of the spare tie nets has not closed on the trial base.
-  The scan flop's pins fill every M2 track of its row, so the held nets that
-  cross a spare are routed again with the tie nets (flow/spare_nets.py), and
-  round 1 still kept 5 router markers. The route box and the router's check
-  cover the whole die (26 GB),
-- DRC has run on sampled windows only: the default draw of 57 windows on the
-  1.1 GDS, and for 1.0 nine draws that reached 155 of the die's 285 windows,
-  most of the rest under the north macro row (runs/drc_coverage.rst). The
-  seed list of `make drc-coverage` over the spare windows has not run yet,
-- the worst setup slack fell from +96.4 to +64.7 ps with the new floorplan,
-  and the all-register clock skew at SS rose from 59.5 to 101.9 ps. The late
-  registers sit one to three buffer levels deeper than the rest (doc/plan.rst,
-  section 8.4).
+- the `--release` run of 1.2 and the DRC draws over the spare windows
+  (`make drc-coverage`) are running,
+- `make signoff` ran in a clean clone started at 31fe891 and moved forward
+  (to 60ab3ba, 8291518, 46669ab and 47446c9) while it ran, since the final
+  stage was mended and the base and 1.1 fingerprints were written during the
+  run; every file that a stage read has the same content at 47446c9 as when
+  the stage ran (runs/release_1.2.rst, section 6).
+  In that run the 1.2 sign-off failed on `record` alone (wire length
+  187,178 um against the 183,354 um recorded for 1.1 on the 1.0 database);
+  the `--record` run then passed and renewed runs/signoff.csv, and `make
+  signoff` at one commit with every check passing has not been run again,
+- the held-wire route's check merges overlapping boxes, and in the 1.2 route
+  they chained into one box over most of the die, so that run peaked at
+  29.8 GB; a size bound on merged boxes is not yet written,
+- the mean insertion delay of the rebuilt tree is 541 ps at SS against
+  412 ps in release 1.0, with a lower all-register skew (76 against 102 ps);
+  the clock tree stage reads another placement since the mirroring pass was
+  taken out, and the cause within the tree was not traced,
+- the worst setup slack fell from +96.4 to +64.7 ps with the floorplan of
+  release 1.0 and is +63.9 ps in 1.2.
 
 ## Use
 
