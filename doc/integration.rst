@@ -331,12 +331,20 @@ grid over the standard-cell area, so that every logic cell is within 20 um
 (Manhattan) of a group. Each group holds two NAND2, two NOR2 and two
 inverters, one each of AOI22, OAI22, AO22 and XOR2, one scan flip-flop of the
 chains' type and a TIELO cell that ties every spare input. The contents and
-the grid are given in doc/plan.rst, section 11.2, and the place of each group
-in the spare report of the release run (runs/release_1.2.rst).
+the grid are given in doc/plan.rst, section 11.2. ``make spare-report``
+writes the place and cells of each group to build/eco/1.2/reports/spares.txt,
+and runs/release_1.2.rst, section 5, shows the grid over the die. In release
+1.2 the farthest logic cell is 17.7 um from a NAND2, NOR2 or inverter and
+19.2 um from a spare flip-flop (runs/release_1.2.rst, section 4.1).
 
 A change after release 1.2 is made in metal alone. It rewires spare inputs
-from the group's tie net to the logic and connects spare outputs, and it
-leaves the base layers of 1.2 unchanged. A spare flip-flop is clocked from a
+from the group's tie net (``spare_gNN_tie``, driven by ``spare_gNN_tielo``)
+to the logic and connects spare outputs, and it leaves the base layers of
+1.2 unchanged. It starts from the 1.2 database once that matches a committed
+fingerprint, routes the changed nets by the held-wire method with every
+other net held. Its own ``[frozen]`` table lists under ``except`` a spare
+flip-flop that it hangs on the clock tree, and the clock report, the scan
+checks and the cell mix count every spare whose output it uses. A spare flip-flop is clocked from a
 leaf net of the tree that no clock gate controls, and its hold is read at FF
 before the change is taken. The pins, the pin order and the outline of such
 a release stay those of 1.2.

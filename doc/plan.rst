@@ -1012,6 +1012,13 @@ cross a spare (flow/spare_nets.py) are routed again with the 52 tie nets by
 the held-wire method of section 10.2, and every other net is held. Fill is
 then placed again.
 
+In release 1.2, 27 of the 52 groups stand on their grid point and 25 moved to
+the nearest free row area, mostly along the die's edges and in the channels
+between the macros; 218 of the 260 lines stand where no held wire crosses
+them, and 60 held nets were routed again for the other 42. The spare report
+(``make spare-report``) lists each group's place and cells, and
+runs/release_1.2.rst, section 5, draws them over the die.
+
 A later change uses a spare gate by rewiring its inputs from the tie net and
 connecting its output, in metal only. A spare flip-flop is clocked only from
 a leaf net of the clock tree that no clock gate controls, because a gated

@@ -349,7 +349,21 @@ gave::
 and its runs/signoff.csv was committed: against the 1.1 record it has
 4,985.97 um2 of cell area (4,916.55), 187,178 um of wire (183,354), 53.09 mW
 (53.03), +63.9 ps of setup (+64.7) and +5.2 ps of hold (+4.3). The
-``--release`` run had not ended when this record was written.
+release run, ``signoff run eco/1.2/prase_ltm.toml -j 10 --release --out
+../signoff_release`` from the same copy once the record was written, took
+1,706 s beside the DRC draws of section 6.1 and ended::
+
+    PASS  frozen       7 of 7 items passed, 278 s
+    PASS  drc          3 of 3 items passed, 1493 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS prase_ltm: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its report.json marks the run as a release run. The copy does not stand
+beside the lock folder, so lock is not applicable in either run; the locked
+limits file that the copy's configuration includes is the one that the
+base's run compared.
 
 Every file that a stage of the run read has the same content at 47446c9 as
 at the commit where the stage ran (``git diff`` of the stage inputs between

@@ -110,13 +110,12 @@ Closed:
   where the fewest held wires cross them, their tie nets routed clean in
   four held-wire rounds with every base cell locked; SIGNOFF PASS of the base
   (29 passed) and of 1.1 (29 passed) in `make signoff` of a clean clone, and
-  of 1.2 in its `--record` run (28 passed, `frozen` with 624 added and 0
-  moved, resized or removed); the spare report, the spare-aware own checks,
+  of 1.2 in its `--record` run (28 passed) and its `--release` run (29
+  passed, `frozen` with 624 added and 0 moved, resized or removed); the spare report, the spare-aware own checks,
   the views and the spare grid picture on 1.2; design review rows S1 to S5.
 
 Open:
-- the `--release` run of 1.2 and the DRC draws over the spare windows
-  (`make drc-coverage`) are running,
+- the DRC draws over the spare windows (`make drc-coverage`) are running,
 - `make signoff` ran in a clean clone started at 31fe891 and moved forward
   (to 60ab3ba, 8291518, 46669ab and 47446c9) while it ran, since the final
   stage was mended and the base and 1.1 fingerprints were written during the
