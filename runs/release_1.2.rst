@@ -245,7 +245,10 @@ four rounds of at most ten iterations, 127 nets routed in all::
     round 4    1 net   eco_route: no new marker around the routed nets
                        eco_route: clean after 4 round(s), 127 nets routed
 
-The stage times were 70 s spares, 7 s place, 10 s nets, 3,057 s route,
+Six of the 60 crossing nets are leaf or branch nets of the clock tree; with
+their new wires the own clock report of 1.2 equals the base's to within
+0.1 ps (section 5). The stage times were 70 s spares, 7 s place, 10 s nets,
+3,057 s route,
 81 s finish and 13 s GDS. The route's peak memory was 29.8 GB: the checker's
 boxes are merged where they overlap, and overlapping boxes chained into one
 over most of the die (29,653 to 185,755 by -2,755 to 135,824 nm). The
@@ -351,7 +354,7 @@ and its runs/signoff.csv was committed: against the 1.1 record it has
 (53.03), +63.9 ps of setup (+64.7) and +5.2 ps of hold (+4.3). The
 release run, ``signoff run eco/1.2/prase_ltm.toml -j 10 --release --out
 ../signoff_release`` from the same copy once the record was written, took
-1,706 s beside the DRC draws of section 6.1 and ended::
+1,706 s beside the DRC draws of runs/drc_coverage.rst and ended::
 
     PASS  frozen       7 of 7 items passed, 278 s
     PASS  drc          3 of 3 items passed, 1493 s
@@ -474,15 +477,17 @@ was run once on a trial database (624 spare cells marked).
 10 Open
 =======
 
-- The flow without the mirroring step stops in its final stage on DRT-1231
-  (section 1.3), so its final DEF, the new fingerprints and ``make signoff``
-  from a clean checkout (base, 1.1 and 1.2 each signed off) are still to be
-  run.
-- The 1.2 held-wire route has not closed. With the crossing nets released
-  (flow/spare_nets.py) round 1 kept 5 router markers on the trial base.
-  eco_route.tcl takes one box around every changed net, which with spares
-  all over the die is the die itself: 240,000 held shapes become
-  obstructions, and the router's checker runs on the whole die (26 GB).
-- ``make drc-coverage``, the views and own scripts on 1.2, ``--record`` and
-  ``--release`` of 1.2 have not run.
-
+- ``make signoff`` ran once, in a clone moved forward while it ran
+  (section 6), and in it the 1.2 sign-off failed on ``record`` alone, before
+  the record was renewed. It has not been run again at one commit, so no
+  single run of it shows SIGNOFF PASS for all three levels; the three
+  passes come from ``make signoff-base`` and ``make signoff-1.1`` in that run
+  and from the record and release runs of 1.2 on the same database.
+- The held-wire route's check merges overlapping boxes, and in the 1.2 route
+  they chained into one box over most of the die (section 4.2), so the run
+  peaked at 29.8 GB. A bound on the size of a merged box is not yet written.
+- The cause of the longer mean insertion delay of the rebuilt tree
+  (section 2) was not traced.
+- The 1.1 fingerprint was written from the run that then checked it; a
+  second run of 1.1 matched it (section 3), but the base fingerprint is the
+  only one that two clean builds matched.
