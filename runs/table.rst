@@ -31,4 +31,7 @@ table pairs (ir_grid)      placement       +76.7    0       n/a      n/a       n
 release_1.0                final, GDS      +64.7    0       +4.3     0         0      4,915.6 um2     ef1618e
 release_1.2 trial base     final, GDS      +64.3    0       +4.1     0         0      4,915.6 um2     2473e75
 release_1.2 trial 1.1      final, GDS      +64.3    0       +4.1     0         0      4,916.6 um2     567e1c3
+release_1.2 base           final, GDS      +63.7    0       +5.2     0         0      4,910.0 um2     8291518
+release_1.2 1.1            final, GDS      +63.7    0       +5.2     0         0      4,910.9 um2     46669ab
+release_1.2 1.2            final, GDS      +63.9    0       +5.2     0         0      4,986.0 um2     47446c9
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========
