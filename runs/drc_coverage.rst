@@ -2,6 +2,9 @@
 Run: DRC coverage of the GDS
 =============================
 
+The last section gives the spare windows of release 1.2; the others give
+the draws of release 1.0.
+
 Sign-off runs the deck on a draw of 57 of the die's 285 windows (a grid of
 19 by 15 windows of 9.67 by 9.79 um), and the draw favours windows that hold
 more signal wires. The final GDS of release 1.0 (commit 0bef735 and later,
@@ -64,3 +67,39 @@ M1.S.4-5           3
 The counts add up the draws, so windows drawn more than once count more
 than once. The windows that no draw reached have not been checked against the
 deck.
+
+Release 1.2: spare and tie-net windows
+======================================
+
+``make drc-coverage`` (in the run of ``make signoff`` of
+runs/release_1.2.rst) wrote the box of every spare cell and of every tie
+net's wiring from the 1.2 DEF (scripts/spare_boxes.py, 676 boxes), and drew
+the seeds of the Makefile's list, four at a time, on the 1.2 GDS
+(``signoff run eco/1.2/prase_ltm.toml --only drc --seed N -j 3 --out
+../drc/seed_N`` from the copy), until every window that a box touches has
+been drawn once (scripts/drc_windows.py ``--boxes``). The boxes touch 82 of
+the 285 windows.
+
+The default draw of the 1.2 sign-off run and the draws of seeds 2 to 5 and
+14 to 17 ended (seeds 14 to 17 were started by hand from the copy with the
+same command at ``-j 2``, beside the first batch, and kept by the target's
+check of the GDS checksum). Each passed, with no marker in a rule that
+sign-off judges::
+
+    PASS  drc          3 of 3 items passed, 2040 s
+            note: 36866 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Their union, by ``drc_windows.py 19 15 --boxes boxes.txt ../signoff seed_2
+... seed_17``::
+
+    union: 160 of 285 windows
+    boxes: 676, in 82 windows, 59 of them drawn
+    not drawn: 0,0 0,2 0,5 1,0 1,4 1,6 2,0 2,4 3,0 3,2 3,13 4,14 5,0 7,6 10,13 11,6 12,14 13,14 16,0 16,14 18,0 18,11 18,13
+
+Windows are named column, row from the south-west corner. 23 windows that
+hold a spare group or a tie net were not drawn by these nine draws; most lie
+on the die's south row (row 0) and north rows (13, 14) and at its west and
+east columns, where there are few signal wires and the draw rarely goes.
+Seeds 6 to 9 and 18 to 21 were started but stopped with every run on the
+machine before they ended, and are being drawn again. These 23 windows stay
+open, with the seeds tried: the default draw and seeds 2 to 5 and 14 to 17.

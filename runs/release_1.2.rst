@@ -225,7 +225,9 @@ and the goals held (0 moved, 0 resized, 11 removed).
     eco_place: 624 cells placed, 52 nets left for routing
     spare_nets: 624 spares, 60 of 33049 held nets cross them and are routed again
 
-Every logic cell lies within 20 um of a spare of each type. On the trial 1.1
+Every logic cell lies within 20 um of a spare of each type. ``dont_touch`` is
+set on each spare as the stage's last step, since odb refuses to connect a
+pin of a ``dont_touch`` instance, and the tie nets are made before it. On the trial 1.1
 database of section 7, the first way of placing the lines (nearest the grid
 point, legalized) left 227 held nets across the spares; choosing the free
 sites that the fewest held nets cross (flow/spare_sites.py) left 67 there
@@ -483,6 +485,12 @@ was run once on a trial database (624 spare cells marked).
   single run of it shows SIGNOFF PASS for all three levels; the three
   passes come from ``make signoff-base`` and ``make signoff-1.1`` in that run
   and from the record and release runs of 1.2 on the same database.
+- DRC drew 59 of the 82 windows that hold a spare group or a tie net in nine
+  draws (runs/drc_coverage.rst); 23 stay open.
+- A second ``make signoff`` at bbb2ca3, in a clean clone whose build folder
+  was a copy of the first run's (every stage up to date by content), found
+  both fingerprints matched and started the three sign-off runs, which were
+  stopped with every run on the machine before they ended.
 - The held-wire route's check merges overlapping boxes, and in the 1.2 route
   they chained into one box over most of the die (section 4.2), so the run
   peaked at 29.8 GB. A bound on the size of a merged box is not yet written.
