@@ -80,26 +80,27 @@ the seeds of the Makefile's list, four at a time, on the 1.2 GDS
 been drawn once (scripts/drc_windows.py ``--boxes``). The boxes touch 82 of
 the 285 windows.
 
-The default draw of the 1.2 sign-off run and the draws of seeds 2 to 5 and
-14 to 17 ended (seeds 14 to 17 were started by hand from the copy with the
-same command at ``-j 2``, beside the first batch, and kept by the target's
-check of the GDS checksum). Each passed, with no marker in a rule that
-sign-off judges::
+The default draw of the 1.2 sign-off run and the draws of seeds 2 to 9 and
+14 to 21 ended. Seeds 14 to 21 were started by hand from the copy with the
+same command at ``-j 2``, and seeds 6 to 9 again by hand after every run on
+the machine had been stopped once; each was stamped with the GDS checksum
+that the target checks. Each draw passed, with no marker in a rule that
+sign-off judges, for example::
 
     PASS  drc          3 of 3 items passed, 2040 s
             note: 36866 markers lie in 16 rules that stock blocks break too, and are not judged
 
 Their union, by ``drc_windows.py 19 15 --boxes boxes.txt ../signoff seed_2
-... seed_17``::
+... seed_21``::
 
-    union: 160 of 285 windows
-    boxes: 676, in 82 windows, 59 of them drawn
-    not drawn: 0,0 0,2 0,5 1,0 1,4 1,6 2,0 2,4 3,0 3,2 3,13 4,14 5,0 7,6 10,13 11,6 12,14 13,14 16,0 16,14 18,0 18,11 18,13
+    union: 173 of 285 windows
+    boxes: 676, in 82 windows, 65 of them drawn
+    not drawn: 0,0 0,2 1,0 1,4 1,6 2,0 2,4 3,0 3,2 3,13 5,0 7,6 12,14 13,14 18,0 18,11 18,13
 
-Windows are named column, row from the south-west corner. 23 windows that
-hold a spare group or a tie net were not drawn by these nine draws; most lie
-on the die's south row (row 0) and north rows (13, 14) and at its west and
-east columns, where there are few signal wires and the draw rarely goes.
-Seeds 6 to 9 and 18 to 21 were started but stopped with every run on the
-machine before they ended, and are being drawn again. These 23 windows stay
-open, with the seeds tried: the default draw and seeds 2 to 5 and 14 to 17.
+Windows are named column, row from the south-west corner. After the first
+nine draws 59 of the 82 windows were drawn, and after seventeen 65. The 17
+windows never drawn lie mostly on the die's south row (row 0), its north
+rows (13 and 14) and its west and east columns, where there are few signal
+wires and the draw rarely goes. They stay open, with the seeds tried: the
+default draw and seeds 2 to 9 and 14 to 21. Seeds 10 to 13 of the list had
+not been drawn when this record was written.
