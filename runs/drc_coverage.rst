@@ -80,10 +80,10 @@ the seeds of the Makefile's list, four at a time, on the 1.2 GDS
 been drawn once (scripts/drc_windows.py ``--boxes``). The boxes touch 82 of
 the 285 windows.
 
-The default draw of the 1.2 sign-off run and the draws of seeds 2 to 9 and
-14 to 21 ended. Seeds 14 to 21 were started by hand from the copy with the
-same command at ``-j 2``, and seeds 6 to 9 again by hand after every run on
-the machine had been stopped once; each was stamped with the GDS checksum
+The default draw of the 1.2 sign-off run and the draws of all twenty seeds
+of the list (2 to 21) ended. Seeds 6 to 21 were started by hand from the copy
+with the same command (at ``-j 2``, and seeds 6 to 13 again after every run
+on the machine had been stopped once), each stamped with the GDS checksum
 that the target checks. Each draw passed, with no marker in a rule that
 sign-off judges, for example::
 
@@ -93,14 +93,15 @@ sign-off judges, for example::
 Their union, by ``drc_windows.py 19 15 --boxes boxes.txt ../signoff seed_2
 ... seed_21``::
 
-    union: 173 of 285 windows
-    boxes: 676, in 82 windows, 65 of them drawn
-    not drawn: 0,0 0,2 1,0 1,4 1,6 2,0 2,4 3,0 3,2 3,13 5,0 7,6 12,14 13,14 18,0 18,11 18,13
+    union: 179 of 285 windows
+    boxes: 676, in 82 windows, 66 of them drawn
+    not drawn: 0,0 0,2 1,0 1,4 1,6 2,0 2,4 3,2 3,13 5,0 7,6 12,14 13,14 18,0 18,11 18,13
 
-Windows are named column, row from the south-west corner. After the first
-nine draws 59 of the 82 windows were drawn, and after seventeen 65. The 17
-windows never drawn lie mostly on the die's south row (row 0), its north
-rows (13 and 14) and its west and east columns, where there are few signal
-wires and the draw rarely goes. They stay open, with the seeds tried: the
-default draw and seeds 2 to 9 and 14 to 21. Seeds 10 to 13 of the list had
-not been drawn when this record was written.
+Windows are named column, row from the south-west corner. The union of the
+spare windows grew from 20 (the default draw) to 59 after nine draws, 65
+after seventeen and 66 after all twenty-one. The 16 windows never drawn lie
+mostly on the die's south row (row 0), its north rows (13 and 14) and its
+west and east columns, where there are few signal wires and the draw rarely
+goes. They stay open, with every seed of the list tried (the default draw
+and seeds 2 to 21); more seeds add few windows, so covering them needs a
+draw of chosen windows, which the deck's command does not offer.

@@ -485,8 +485,8 @@ was run once on a trial database (624 spare cells marked).
   single run of it shows SIGNOFF PASS for all three levels; the three
   passes come from ``make signoff-base`` and ``make signoff-1.1`` in that run
   and from the record and release runs of 1.2 on the same database.
-- DRC drew 65 of the 82 windows that hold a spare group or a tie net in 17
-  draws (runs/drc_coverage.rst); 17 stay open.
+- DRC drew 66 of the 82 windows that hold a spare group or a tie net in 21
+  draws, every seed of the list (runs/drc_coverage.rst); 16 stay open.
 - A second ``make signoff`` at bbb2ca3, in a clean clone whose build folder
   was a copy of the first run's (every stage up to date by content), found
   both fingerprints matched and started the three sign-off runs, which were

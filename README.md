@@ -57,7 +57,7 @@ and those of 1.1 on the 1.0 database in runs/eco_1.1.rst.
 | static IR drop | 3% per rail | 1.62% VDD, 2.39% VSS | signoff |
 | power | reported | 53.1 mW at TT, 41.0 mW of it in the macros | signoff |
 | spare cells | every logic cell within 20 um of a group, under 2% of the cell area | 52 groups, 624 cells, 75.1 um2 (1.48%); farthest logic cell 17.7 um from a NAND2, NOR2 or INV, 19.2 um from a flop | spare report |
-| DRC, LVS | clean | 0 judged markers in every draw; LVS of metal and vias clean; 65 of the 82 windows holding spares drawn, 17 open | signoff, drc_coverage |
+| DRC, LVS | clean | 0 judged markers in every draw; LVS of metal and vias clean; 66 of the 82 windows holding spares drawn in 21 draws, 16 open | signoff, drc_coverage |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% of 630 lines and 210 branches (1.1 RTL) | signoff |
 | surviving mutants | a test each | bounded equivalence proofs of 10, 20, 104 and 105 (`make formal`) | doc/verification.rst |
 
@@ -115,10 +115,10 @@ Closed:
   the views and the spare grid picture on 1.2; design review rows S1 to S5.
 
 Open:
-- DRC has drawn 65 of the 82 windows that hold a spare group or a tie net
-  (17 draws: the sign-off default and seeds 2 to 9 and 14 to 21); 17
+- DRC has drawn 66 of the 82 windows that hold a spare group or a tie net
+  (21 draws: the sign-off default and every seed of the list, 2 to 21); 16
   windows, mostly on the die's south and north rows and edge columns, stay
-  open, and seeds 10 to 13 are not yet drawn (runs/drc_coverage.rst),
+  open (runs/drc_coverage.rst),
 - a second `make signoff` at one commit (bbb2ca3), with the first run's build
   folder copied, matched both fingerprints and was stopped in its sign-off
   runs, so no single run of `make signoff` shows SIGNOFF PASS for all three
