@@ -196,7 +196,9 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - serious
      - The 1.2 configuration lists the spare flip-flops under one pattern
        (``spare_*_flop``) with its reason, and no fill names.
-     - the 1.2 sign-off with ``frozen`` passing, not yet run (open)
+     - runs/release_1.2.rst, sections 4.3 and 6: ``frozen`` passed in the
+       1.2 sign-off, record and release runs, with the 52 spare flip-flops
+       the only clock_tree changes that ``except`` allows
    * - S2
      - An archive of the released DEF and netlist lacks the synthesized
        netlist and the earlier stages that the ECO and the own checks read,
@@ -226,7 +228,8 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
      - A fixed seed list in the Makefile (``make drc-coverage``) is drawn
        until every window that holds a spare group or a tie net has been
        drawn once. A window never drawn is listed as open.
-     - ``make drc-coverage`` on the 1.2 GDS, not yet run (open)
+     - runs/drc_coverage.rst: every seed of the list drawn on the 1.2 GDS,
+       66 of the 82 spare windows drawn and 16 listed as open
    * - S5
      - The nearest clock leaf of a spare group is often gated, and leaves near
        the macro branch run early at FF, so a spare flip-flop hung there can
@@ -236,5 +239,6 @@ covers it. Run names are those of tb/prase_ltm_tb.sv (``+test=NAME``).
        clock tied low. The spare report gives each group's nearest leaf that
        no clock gate controls, with its FF arrival, and the own checks leave
        a spare out only while its output is open.
-     - the spare report (``make spare-report``) in runs/release_1.2.rst, and
-       the sign-off of the first change that uses a spare
+     - the spare report (``make spare-report``) in runs/release_1.2.rst,
+       section 5, and the sign-off of the first change that uses a spare
+       (open)
