@@ -148,8 +148,9 @@ before the reload. A one-cycle reset has not been simulated.
 Within a frame the output runs at one pixel per cycle while the source and sink
 keep up. Between frames the block needs six rows of vertical blanking for the
 flush, and a configuration packet also waits for the pipeline to drain. The
-output FIFO holds ``C = h + 24`` pixels (45 at ``HTAPS`` = 21), so a sink stall
-stops the input after about that many pixels.
+output FIFO holds ``C = h + 24`` pixels (34 at ``HTAPS`` = 21). At full rate
+``R = h + 22`` credits are already out, so a sink stall stops the input within a
+few beats.
 
 4 Hand-off views
 ================

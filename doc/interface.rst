@@ -175,7 +175,8 @@ or a command word (section 4) clears them.
 =====  =====================  ===========================================================
 bit    fault                  cause
 =====  =====================  ===========================================================
-0      line length            a pixel's TLAST does not match column ``W - 1``
+0      line length            a pixel's TLAST does not match column ``W - 1`` (a pixel
+                              of a frame; a pixel outside a frame sets bit 2 alone)
 1      truncated frame        a start of frame or configuration beat before the frame's
                               last pixel
 2      pixel outside a frame  a pixel beat (TUSER 00) while no frame is being received
@@ -184,7 +185,13 @@ bit    fault                  cause
 =====  =====================  ===========================================================
 
 Beats reach the flags at most one per cycle, in the order in which they
-transferred, so a fault and a clear of the same bit act in beat order. A fault
+transferred, so a fault and a clear of the same bit act in beat order.
+``status_error`` changes at edge ``c + 2`` for a beat that the sequencer takes
+from the head of the input queue, or discards there, in cycle ``c``
+(doc/plan.rst, section 4.3). Bit 1 is set at edge ``c + 2`` of the first cycle
+``c`` in which the beat that ends the frame is at the head of the queue. Cycles
+and edges are numbered as in doc/plan.rst, section 4.1. A beat with two faults
+sets both bits at the same edge. A fault
 beat before the command word that clears its bit is cleared by it, even the
 body word just before it in its packet or the beat just before the packet's
 header. A fault beat after the command word leaves its bit set. Because a configuration beat that
@@ -225,7 +232,8 @@ sink stalls during a flush                          flush slots wait for credits
 sink stalls at any time                             ``m_axis_`` outputs hold; the input stops once credits and the
                                                     queue are used up
 reset during a packet                               the packet is lost and registers take their reset values;
-                                                    tables keep the words already written
+                                                    tables keep every word whose beat was taken from the input
+                                                    queue in cycle ``a - 1`` or earlier (doc/plan.rst, section 5)
 reset during a frame or flush                       the output stops at once; the next output beat is the first
                                                     pixel of a new frame
 beat offered in the first cycle after reset         not accepted until ``s_axis_tready`` rises in cycle ``b + 2``
