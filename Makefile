@@ -229,7 +229,7 @@ FINAL_DIR  ?= $(ECO12_DIR)/final
 FINAL_DB   := $(FINAL_DIR)/prase_ltm.odb
 REPORT_DIR ?= $(patsubst %/,%,$(dir $(FINAL_DIR)))/reports
 
-.PHONY: flow-check final-check early image image-route
+.PHONY: flow-check modes-fault final-check early image image-route
 
 # Floorplan and scan targets held against the placed database
 flow-check: $(call db,place)
@@ -237,6 +237,20 @@ flow-check: $(call db,place)
 	    CHECK_STAGE=$$stage CHECK_DB=$(FLOW_DIR)/$$stage/prase_ltm.odb CHECK_SETTINGS=flow/settings.tcl \
 	        $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/$$stage/check_floorplan.log; \
 	done
+
+# The check of unconstrained endpoints that the place stage runs in each mode
+# must fail on shift constraints that hold scan_en at 1 on the port
+modes-fault: $(call db,place)
+	mkdir -p $(FLOW_DIR)/place/modes_fault
+	if STAGE=place MODE=shift MODE_SDC=tests/cases/shift_port_case.sdc \
+	    MODE_REPORT=$(FLOW_DIR)/place/modes_fault/check_setup_shift.txt \
+	    $(OPENROAD) flow/modes.tcl > $(FLOW_DIR)/place/modes_fault/modes.log 2>&1; then \
+	    echo "modes-fault: the check passed shift constraints that leave the gated registers unclocked"; \
+	    exit 1; \
+	fi
+	grep -m 1 "check_setup found" $(FLOW_DIR)/place/modes_fault/modes.log
+	head -3 $(FLOW_DIR)/place/modes_fault/check_setup_shift.txt
+	echo "modes-fault: the check failed the bad shift constraints, as it must"
 
 # The same targets held against the base floorplan and the final block
 final-check: $(FINAL_DB)
@@ -325,7 +339,7 @@ OWN_SCRIPTS := final-check clock-report stage-slack cell-mix scan-flush
 
 own-base: $(call db,final)
 	status=0; \
-	for target in $(OWN_SCRIPTS); do \
+	for target in $(OWN_SCRIPTS) modes-fault; do \
 	    $(MAKE) $$target FINAL_DIR=$(FLOW_DIR)/final REPORT_DIR=$(FLOW_DIR)/reports || status=1; \
 	done; \
 	exit $$status

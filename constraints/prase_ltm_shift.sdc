@@ -15,9 +15,14 @@ set_clock_uncertainty -hold  8.0  [get_clocks clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable is held high for the whole shift. Every scan flop takes SI, and the
-# clock gates pass every edge through their test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is high for the whole shift, so every scan flop takes SI. The
+# value is held on the scan flops' SE pins and not on the port: OpenSTA passes
+# no clock edge through an ICG whose SE is held at 1, which would leave every
+# register behind a clock gate unclocked. The clock gates' SE pins stay free,
+# so the gates pass the clock as in silicon, and the path from scan_en to
+# them is timed against the port budgets below.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] \
+                         -filter "lib_pin_name == SE"]
 
 source [file join [file dirname [info script]] prase_ltm_common.sdc]
 

@@ -29,7 +29,8 @@ port group          budget        note
 ---------------
 
 ``scan_en`` is held at 0 in functional operation and at 1 for the whole of a
-scan shift, and each mode is signed off with it constant. Its changes are
+scan shift, and each mode is signed off with it constant at the scan flops
+(doc/plan.rst, section 8.3). Its changes are
 timed by the flow alone, which gives paths from ``scan_en`` ten cycles of the
 1.0 GHz clock for setup and keeps their hold check at the launching edge. The
 limits on a change are listed below. They count from the rising edge of
@@ -169,7 +170,8 @@ file                      contents                                        made b
 ``prase_ltm.lef``         abstract with size, pins and obstructions       ``write_abstract_lef``, M7 opened at the    all
                                                                           reserved tracks (flow/views.tcl)
 ``prase_ltm_func.sdc``    functional constraints, 1.0 GHz                 ``write_sdc`` (flow/views.tcl)              all
-``prase_ltm_shift.sdc``   scan shift constraints, 100 MHz                 ``write_sdc`` (flow/views.tcl)              all
+``prase_ltm_shift.sdc``   scan shift constraints, 100 MHz, ``scan_en``    ``write_sdc`` (flow/views.tcl)              all
+                          held at 1 on the scan flops' SE pins
 ``prase_ltm_ss.lib``      timing model                                    ``write_timing_model`` (flow/views.tcl)     SS
 ``prase_ltm_tt.lib``      timing model                                    ``write_timing_model`` (flow/views.tcl)     TT
 ``prase_ltm_ff.lib``      timing model                                    ``write_timing_model`` (flow/views.tcl)     FF

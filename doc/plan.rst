@@ -730,8 +730,14 @@ paths from ``scan_en`` ten cycles for setup, since it changes only with the
 mode     period      ``scan_en``    port budgets outside the block
 =======  ==========  =============  ==============================================
 func     1.000 ns    0              400 ps ``s_axis_*``, 450 ps ``m_axis_*``, 500 ps south
-shift    10.000 ns   1              4.0 ns every port
+shift    10.000 ns   1, see below   4.0 ns every port
 =======  ==========  =============  ==============================================
+
+In shift mode the 1 is held on the SE pins of the scan flops, not on the port.
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so a held
+port would leave every register behind a clock gate unclocked. The clock gates'
+SE pins are timed from the port instead, and every register is clocked in both
+modes.
 
 Both modes have 30 ps of setup and 8 ps of hold uncertainty, 5% early and late
 derate on cells and nets, and 10% on the SRAM macros, which have a typical view

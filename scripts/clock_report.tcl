@@ -51,13 +51,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_constraints constraints/prase_ltm_$mode.sdc
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# leaves the gated registers unclocked in shift mode. The gates are transparent
-# to the clock in both states, so the hold on scan_en is taken off here.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # A routed database is extracted, a placed one estimated
 set block  [ord::get_db_block]
 set routed 0
