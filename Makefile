@@ -432,6 +432,7 @@ ci:
 	$(MAKE) eco-function-1.1
 	$(MAKE) place
 	$(MAKE) flow-check
+	$(MAKE) modes-fault
 	$(MAKE) scan-flush SCAN_FLUSH_DB=$(call db,place)
 	$(MAKE) early
 

@@ -151,7 +151,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run (`.ci/run`): model and cases, unit benches, four-state check, bench of the frozen design, function checks of the 1.1 copy, flow through placement, floorplan and scan check, scan flush, early sign-off |
+| `make ci` | the CI run (`.ci/run`): model and cases, unit benches, four-state check, bench of the frozen design, function checks of the 1.1 copy, flow through placement with the check of unconstrained endpoints in both modes and its bad shift constraints, floorplan and scan check, scan flush, early sign-off |
 | `make bench` | `signoff run --only lock,design,bench` of the frozen design |
 | `make function` | bench, mutants and coverage of the frozen design through `signoff` |
 | `make eco-function-1.1` | the model check, unit benches, bench, mutants and coverage of the 1.1 copy |
@@ -174,7 +174,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | testbench, unit benches, macro models for own simulations |
 | model/ | reference model and case generator |
-| tests/cases/ | generated test cases, the single-register variant patch of runs/g_copies.rst, and the bad spare database of the spare report |
+| tests/cases/ | generated test cases, the single-register variant patch of runs/g_copies.rst, the bad spare database of the spare report and the bad shift constraints of the check of unconstrained endpoints |
 | tests/formal/ | mutant proofs |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | Tcl flow, one script per stage; the ECO steps (eco_*), the spare stage (eco_spares.tcl, spares.tcl, spare_nets.py) and the fingerprint check |
