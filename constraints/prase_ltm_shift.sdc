@@ -20,8 +20,9 @@ set_clock_uncertainty -hold  8.0  [get_clocks clk]
 # no clock edge through an ICG whose SE is held at 1, which would leave every
 # register behind a clock gate unclocked. The clock gates' SE pins stay free,
 # so the gates pass the clock as in silicon, and the path from scan_en to
-# them is timed against the port budgets below.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] \
+# them is timed against the port budgets below. The spare flops (spare_*)
+# are on no chain, and their SE stays tied low.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* && full_name !~ spare_*" *] \
                          -filter "lib_pin_name == SE"]
 
 source [file join [file dirname [info script]] prase_ltm_common.sdc]
