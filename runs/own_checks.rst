@@ -30,7 +30,9 @@ analysis on ``scan_en``. The report passed all the same, which it must not.
 It now takes the case off ``scan_en`` in shift mode, since the gates pass the
 clock in both states, and fails on any register without a propagated clock.
 On the same database it then clocked all 4,927 registers, with the same skew
-as in functional mode.
+as in functional mode. That work-round hid the same fault in the constraints
+that sign-off read, and it was taken out again once the shift constraints held
+the value on the scan flops' SE pins instead of the port (runs/shift_mode.rst).
 
 Bad inputs
 ==========
@@ -59,6 +61,11 @@ obstruction                                          ``obstructions of .../prase
 sign-off run of another database       tables        ``.../signoff/pre/report.json is not of``
                                                      ``build/flow/final/prase_ltm.odb (sha256``
                                                      ``2f74895cd10d)``
+shift constraints with ``scan_en`` at  modes check   ``There are 7829 unconstrained endpoints.``
+1 on the port (tests/cases/                          (``make modes-fault``, runs/shift_mode.rst)
+shift_port_case.sdc)
+the same, in a scratch copy            clock, TT     ``4587 of 4927 registers have no propagated``
+                                                     ``clock in shift mode at tt``
 =====================================  ============  ==============================================
 
 The leaf buffers were swapped on the clock tree database because a swap of a

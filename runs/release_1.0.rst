@@ -107,7 +107,9 @@ slack report (scripts/stage_slack.tcl, SS, functional mode) gave::
 
 The clock report (scripts/clock_report.tcl) gave the figures below. The shift
 mode gave the same figures as the functional mode at every corner, with all
-4,927 registers clocked.
+4,927 registers clocked, but only because the report took the case analysis
+off ``scan_en``: the shift constraints of this release left the registers
+behind the clock gates unclocked (runs/shift_mode.rst).
 
 ======  ======  ==========  ===========  ========  ==========  ===================
 mode    corner  least (ps)  mean (ps)    skew      macro lead  worst clock-pin slew

@@ -1,6 +1,6 @@
-==================================
+=====================================
 Run: first full sign-off of the block
-==================================
+=====================================
 
 The flow ran from synthesis to GDS at commit 7b6fbd7 (RTL as frozen at
 90f27fc, placement density 0.45, M8 and M9 straps every 5.4 um) at 8
@@ -92,6 +92,11 @@ four-state check        no control output unknown after reset
 hand-off views          LEF 183.816 x 146.88 um with 108 pins, Liberty
                         with 106 signal pins at SS, TT and FF
 ======================  ==================================================
+
+The shift constraints of this run held ``scan_en`` at 1 on the port, so the
+registers behind the clock gates were unclocked in shift mode: the shift
+slack above comes from the registers outside the gates alone, and the shift
+clock report took the case analysis off (runs/shift_mode.rst).
 
 The clock-pin slew at TT is 1 ps under its limit at the gate
 ``u_rgb_delay.u_f4_gate``, and 6 pins exceed 60 ps at SS, where the limit

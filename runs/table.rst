@@ -34,4 +34,7 @@ release_1.2 trial 1.1      final, GDS      +64.3    0       +4.1     0         0
 release_1.2 base           final, GDS      +63.7    0       +5.2     0         0      4,910.0 um2     8291518
 release_1.2 1.1            final, GDS      +63.7    0       +5.2     0         0      4,910.9 um2     46669ab
 release_1.2 1.2            final, GDS      +63.9    0       +5.2     0         0      4,986.0 um2     47446c9
+shift_mode base            final, GDS      +63.7    0       +5.2     0         0      4,910.0 um2     41edb2a
+shift_mode 1.1             final, GDS      +63.7    0       +5.2     0         0      4,910.9 um2     41edb2a
+shift_mode 1.2             final, GDS      +63.9    0       +5.2     0         0      4,986.0 um2     41edb2a
 =========================  ==============  =======  ======  =======  ========  =====  ==============  ==========

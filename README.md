@@ -24,16 +24,19 @@ a patch on the frozen design (eco/1.1), and 52 groups of spare cells are
 added to the routed 1.1 database (eco/1.2), so that later changes can be
 made in metal alone. rtl/ and the tests are those of the frozen design, and
 `make` builds the base, checks its fingerprint, and applies 1.1 and 1.2 in
-folders of their own. The figures of 1.2 come from `make signoff` in a clean
-clone, started at 31fe891 and moved forward to 47446c9 while it ran, and
-the runs beside it (runs/release_1.2.rst); Status says what of 1.2 is still
-open.
+folders of their own. The shift-mode constraints were mended after the 1.2
+layout (runs/shift_mode.rst): every register is now clocked in shift mode,
+and the three levels were signed off again with no layout change. Status
+says what is still open.
 
 ## Targets
 
-The figures below come from the sign-off runs and own reports of release 1.2
-in `make signoff` (runs/release_1.2.rst, sections 2 to 5): the sign-off
-figures from the `--record` run of 1.2 and the own reports from
+The figures below come from the sign-off runs and own reports of
+`make signoff` in a clean clone at 41edb2a (runs/shift_mode.rst; later
+commits change only documents, run records, scripts/release_table.py and
+tests/cases/README.rst with the 1.1 patch's hunk for it, which no layout
+stage or sign-off check reads): the
+sign-off figures from the run of 1.2 and the own reports from
 build/eco/1.2/reports, unless the last column names another run in runs/.
 Paths, power and drop that involve the macros rest on their typical-only
 views, so they are estimates. The figures of 1.0 are in runs/release_1.0.rst
@@ -41,8 +44,10 @@ and those of 1.1 on the 1.0 database in runs/eco_1.1.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 1.000 ns | +63.9 ps (func) | signoff |
-| hold, every corner | 0 ps | +5.2 ps at FF, +14.0 ps at TT, +12.5 ps at SS | signoff |
+| clock, setup at SS, func | 1.000 ns | +63.9 ps | signoff |
+| hold, every corner, func | 0 ps | +5.2 ps at FF, +14.0 ps at TT, +12.5 ps at SS | signoff |
+| setup at SS, shift | 10.000 ns (100 MHz) | +5,256.0 ps, at a clock gate's SE from `scan_en` | signoff |
+| hold, every corner, shift | 0 ps | +5.2 ps at FF, +14.0 ps at TT, +12.5 ps at SS | signoff |
 | throughput | 1000 pixels per kcycle | 1000.000 | signoff (bench) |
 | E0 to port latency | 14 cycles | 11, at most 13 one round trip after a stall | bench |
 | setup slack of each stage, E0 to port | non-negative at SS | +119.0 ps worst (E11) | stage slack |
@@ -108,30 +113,33 @@ Closed:
   and the 1.1 copy's benches, mutants and coverage), its fingerprint matched
   by a second run; 52 spare groups on a 34 by 17 um staggered grid, placed
   where the fewest held wires cross them, their tie nets routed clean in
-  four held-wire rounds with every base cell locked; SIGNOFF PASS of the base
-  (29 passed) and of 1.1 (29 passed) in `make signoff` of a clean clone, and
-  of 1.2 in its `--record` run (28 passed) and its `--release` run (29
-  passed, `frozen` with 624 added and 0 moved, resized or removed); the spare report, the spare-aware own checks,
-  the views and the spare grid picture on 1.2; design review rows S1 to S5.
+  four held-wire rounds with every base cell locked; the spare report, the
+  spare-aware own checks, the views and the spare grid picture on 1.2; design
+  review rows S1 to S5,
+- shift-mode constraints that clock every register: `scan_en` held at 1 on
+  the scan flops' SE pins instead of the port, so the clock gates pass the
+  clock; the check of unconstrained endpoints runs in both modes, and failed
+  on the old shift constraints (7,829 endpoints, `make modes-fault`); the
+  clock report clocks all 4,927 registers in shift mode without a
+  work-round (runs/shift_mode.rst),
+- `make signoff` in a clean clone at 41edb2a, with an empty build
+  folder: the base rebuilt to the committed fingerprint, 1.1 to its
+  fingerprint, and SIGNOFF PASS for the base, 1.1 and 1.2 (29 passed each),
+  with the own checks, the views and the four-state check passing
+  (runs/shift_mode.rst).
 
 Open:
 - DRC has drawn 66 of the 82 windows that hold a spare group or a tie net
   (21 draws: the sign-off default and every seed of the list, 2 to 21); 16
   windows, mostly on the die's south and north rows and edge columns, stay
   open (runs/drc_coverage.rst),
-- a second `make signoff` at one commit (bbb2ca3), with the first run's build
-  folder copied, matched both fingerprints and was stopped in its sign-off
-  runs, so no single run of `make signoff` shows SIGNOFF PASS for all three
-  levels,
-- `make signoff` ran in a clean clone started at 31fe891 and moved forward
-  (to 60ab3ba, 8291518, 46669ab and 47446c9) while it ran, since the final
-  stage was mended and the base and 1.1 fingerprints were written during the
-  run; every file that a stage read has the same content at 47446c9 as when
-  the stage ran (runs/release_1.2.rst, section 6).
-  In that run the 1.2 sign-off failed on `record` alone (wire length
-  187,178 um against the 183,354 um recorded for 1.1 on the 1.0 database);
-  the `--record` run then passed and renewed runs/signoff.csv, and `make
-  signoff` at one commit with every check passing has not been run again,
+- `make signoff` exits with status 1, because its DRC coverage target
+  fails while those 16 windows stay undrawn; every sign-off run and every
+  other own check in it passes,
+- `make signoff` runs three sign-offs of ten jobs each beside the ECO
+  builds, and needs the machine to itself: with another build beside it,
+  the kernel ended two of the sign-offs for lack of memory
+  (runs/shift_mode.rst),
 - the held-wire route's check merges overlapping boxes, and in the 1.2 route
   they chained into one box over most of the die, so that run peaked at
   29.8 GB; a size bound on merged boxes is not yet written,
@@ -161,6 +169,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make eco-1.1` | the 1.1 copy in build/eco/1.1/src, then compare, patch, place, verify, held-wire route and finish in build/eco/1.1 |
 | `make eco-1.2` | the 1.1 fingerprint check, then spare groups, legal places, held-wire route of the tie nets and finish in build/eco/1.2 |
 | `make signoff` | the base, 1.1 and 1.2 each signed off from its own folder, the own scripts on the base and on 1.2, the views of 1.2, the spare report and the DRC draws over the spare windows |
+| `make modes-fault` | the check of unconstrained endpoints on shift constraints that hold `scan_en` at 1 on the port; passes only if the check fails |
 | `make spare-report` | groups, distances, clock leaves and ties of the spare cells |
 | `make drc-coverage` | DRC draws of the 1.2 GDS from the Makefile's seed list until every spare window has been drawn |
 | `make views` | LEF, Liberty per corner, SDC per mode, netlist, SPEF and GDS of the final database |
