@@ -58,17 +58,15 @@ On the 1.2 database the same check finds the 52 spare flops' clock pins
 unclocked in both modes, since their clock pins are tied; the place stage,
 where the check runs, has no spares.
 
-3 Sign-off
-==========
-
 3 Sign-off of the three levels
 ==============================
 
 ``make signoff`` ran in a clean clone at 41edb2a, with build/ linked to an
 empty folder, at the default ten threads and niced. For its first 46
 minutes (the base up to routing) it shared the machine with the runs of
-section 4; after that nothing else ran beside it. It rebuilt the base, whose final DEF
-matched the committed fingerprint (47b89a7a), and 1.1, whose DEF matched its
+section 4, and its last DRC draws with a ``make ci`` run; nothing else ran
+beside it. It rebuilt the base, whose final DEF matched the committed
+fingerprint (47b89a7a), and 1.1, whose DEF matched its
 fingerprint (7b5f311b), and built 1.2 (DEF 315705b6; the held-wire route was
 clean after four rounds, 127 nets, 29.8 GB at its peak). The three sign-off
 runs ended::
@@ -79,7 +77,8 @@ runs ended::
 
 No limit was changed, and no layout change was needed: the functional
 constraints and the flow's own timing runs already timed the SI paths
-through the gated clocks, and the shift mode's hold misses none. The
+through the gated clocks, and the mended shift mode shows no setup or hold
+miss. The
 ``record`` check passed at every level against runs/signoff.csv, which was
 not renewed; the timed endpoints rose from 21,946 to 22,087 with the mended
 shift mode. The table below was written by scripts/release_table.py from
@@ -116,14 +115,16 @@ skew at SS, TT and FF, the same as the functional mode; on 1.2 the figures
 were 541.4, 401.2 and 319.8 ps and 76.2, 57.5 and 46.8 ps, with the 52
 spare flops left out. ``make views`` wrote the hand-off
 shift constraints of 1.2 (build/eco/1.2/views/prase_ltm_shift.sdc) with one
-``set_case_analysis 1`` on each of the 4,927 chained flops' SE pins and none
-on the port.
+``set_case_analysis 1`` on each of the 4,927 SE pins of the chained flops
+and none on the port.
 
 At 41edb2a, ``make ci`` failed its first step: tests/cases/README.rst is
 written by model/gen_cases.py, and a list of bad inputs had been added to it
 by hand. 9f388f3 put back the generated text and the 1.1 patch's hunk for
 it. Neither file is read by a layout stage or a sign-off check, so the
-results of this section stand for 9f388f3 too.
+results of this section stand for 9f388f3 too. ``make ci`` in a clean clone
+at 9f388f3 then passed, ``make modes-fault`` among its steps, in 31 minutes
+beside the clean clone's DRC draws.
 
 ``make signoff`` exited with status 1 only because ``make drc-coverage``
 failed: the 20 seeds of the list, kept or drawn, reached 66 of the 82 spare
@@ -135,11 +136,12 @@ its bad database, the spare picture, the four-state check) passed.
 4 Runs in the project's own build folder
 =========================================
 
-The same commits were first run in the project's own build folder, which
+The same changes were first run in the project's own build folder, which
 was empty when the base build began at 354a8ef. The shift constraints and
-flow/modes.tcl changed (b089628) while that build was in its clock tree
-stage, after the place stage had already read the new files; the place stage
-ran again at 8f7157f and gave the same database (971c3aaf). ``make signoff``
+flow/modes.tcl were changed while that build ran, before its place stage
+read them, and committed as b089628; the place stage's stamp held the old
+contents, so the stage ran again at 8f7157f and gave the same database
+(971c3aaf). ``make signoff``
 at 9bfb6c5 then gave SIGNOFF PASS for the base, 1.1 and 1.2 with the first
 version of the constraint, which also held the spare flops' SE pins (section
 1). At 41edb2a a second ``make signoff`` in that folder ran beside the start
