@@ -499,3 +499,8 @@ was run once on a trial database (624 spare cells marked).
 - The 1.1 fingerprint was written from the run that then checked it; a
   second run of 1.1 matched it (section 3), but the base fingerprint is the
   only one that two clean builds matched.
+
+Later, ``make signoff`` ran at one commit (41edb2a) in a clean clone with an
+empty build folder and gave SIGNOFF PASS for all three levels, with the
+mended shift constraints; the base and 1.1 fingerprints were matched again
+there, the base's by a third clean build (runs/shift_mode.rst).
